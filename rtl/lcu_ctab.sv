@@ -260,7 +260,14 @@ module lcu_ctab (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && s1_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(op_valid) || (sweep_done));
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(write_enable && s1_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(op_valid) || (sweep_done));
+`endif
 
 endmodule

@@ -312,8 +312,15 @@ module lcu_fab_port (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  no_overrun    : assert property (@(posedge clk) disable iff (!rst_n) (held_valid && !drain) |-> !accept);
-  one_grant     : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
-  rsp_held      : assert property (@(posedge clk) disable iff (!rst_n) (fab_rsp_valid && !fab_rsp_ready) |=> $stable(fab_rsp_data) && fab_rsp_valid);
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  no_overrun    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (held_valid && !drain) |-> !accept);
+  one_grant     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(grant));
+  rsp_held      : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (fab_rsp_valid && !fab_rsp_ready) |=> $stable(fab_rsp_data) && fab_rsp_valid);
+`endif
 
 endmodule

@@ -754,11 +754,18 @@ module lcu_issue (
   // ==========================================================================
   // Checks
   // ==========================================================================
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
   // The two slot commands of a pair leave in consecutive cycles.
-  assert property (@(posedge clk) disable iff (!rst_n) !second_valid || (cmd_valid && cmd_write && cmd_addr[6]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(second_valid) || (!s3.valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cpl2_valid) || (!s3.valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_write) || (!stream_active));
-  assert property (@(posedge clk) disable iff (!rst_n) !(s2.valid && s2.kind == K_POOL && stream_active && stream_pool && stream_beat[0] && !stream_end));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !second_valid || (cmd_valid && cmd_write && cmd_addr[6]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(second_valid) || (!s3.valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(cpl2_valid) || (!s3.valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(issue_write) || (!stream_active));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(s2.valid && s2.kind == K_POOL && stream_active && stream_pool && stream_beat[0] && !stream_end));
+`endif
 
 endmodule

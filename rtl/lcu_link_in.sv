@@ -239,9 +239,16 @@ module lcu_link_in (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_push) || (head_count != 4'd8));
-  assert property (@(posedge clk) disable iff (!rst_n) !(data_push) || (data_count != 4'd8 || beat_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(beat_pop) || (beat_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_pop) || (head_valid));
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(head_push) || (head_count != 4'd8));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(data_push) || (data_count != 4'd8 || beat_pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(beat_pop) || (beat_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(head_pop) || (head_valid));
+`endif
 
 endmodule

@@ -105,9 +105,16 @@ module lcu_link_out (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n) 7'(cmd_take) <= 7'(cmd_avail) + 7'(cmd_refund));
-  assert property (@(posedge clk) disable iff (!rst_n) 7'(wr_take) <= 7'(wr_avail) + 7'(wr_refund));
-  assert property (@(posedge clk) disable iff (!rst_n) cmd_take != 2'd3);
-  assert property (@(posedge clk) disable iff (!rst_n) wr_take == 4'd0 || wr_take == 4'd4 || wr_take == 4'd8);
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) 7'(cmd_take) <= 7'(cmd_avail) + 7'(cmd_refund));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) 7'(wr_take) <= 7'(wr_avail) + 7'(wr_refund));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) cmd_take != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) wr_take == 4'd0 || wr_take == 4'd4 || wr_take == 4'd8);
+`endif
 
 endmodule

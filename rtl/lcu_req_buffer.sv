@@ -126,6 +126,13 @@ module lcu_req_buffer (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  load_when_free : assert property (@(posedge clk) disable iff (!rst_n) load_valid |-> load_ready);
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  load_when_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) load_valid |-> load_ready);
+`endif
 
 endmodule

@@ -305,11 +305,18 @@ module lcu_resp (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n) !(push) || (count != 4'(DEPTH)));
-  assert property (@(posedge clk) disable iff (!rst_n) cpl_count + 4'(cpl_pushes) <= 4'd8 + 4'(cpl_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) cpl_room == 4'(DEPTH) - cpl_count - cpl_reserved);
-  assert property (@(posedge clk) disable iff (!rst_n) cpl_reserve != 2'd3);
-  assert property (@(posedge clk) disable iff (!rst_n) !(tail_valid) || (owner == OWN_TAIL));
-  assert property (@(posedge clk) disable iff (!rst_n) !(fwd_valid) || (owner == OWN_FWD));
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(push) || (count != 4'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) cpl_count + 4'(cpl_pushes) <= 4'd8 + 4'(cpl_pop));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) cpl_room == 4'(DEPTH) - cpl_count - cpl_reserved);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) cpl_reserve != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_valid) || (owner == OWN_TAIL));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(fwd_valid) || (owner == OWN_FWD));
+`endif
 
 endmodule

@@ -203,10 +203,17 @@ module lcu_rsp_buffer (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  head_copy     : assert property (@(posedge clk) disable iff (!rst_n) filled |-> (head == queue[read_pointer]));
-  queue_room    : assert property (@(posedge clk) disable iff (!rst_n) header_beat |-> (count != 4'd8) || head_take);
-  slot_free     : assert property (@(posedge clk) disable iff (!rst_n) (header_beat && !rsp_write) |-> !complete[fill_slot]);
-  take_valid    : assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid);
-  credit_bound  : assert property (@(posedge clk) disable iff (!rst_n) pending <= 4'd8);
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  head_copy     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) filled |-> (head == queue[read_pointer]));
+  queue_room    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) header_beat |-> (count != 4'd8) || head_take);
+  slot_free     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (header_beat && !rsp_write) |-> !complete[fill_slot]);
+  take_valid    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_take |-> head_valid);
+  credit_bound  : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) pending <= 4'd8);
+`endif
 
 endmodule

@@ -348,8 +348,15 @@ module lcu_rtrack (
     alloc_id_seen   <= alloc_id;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(new_valid) || (new_line == alloc_line_seen && new_id == alloc_id_seen));
-  assert property (@(posedge clk) disable iff (!rst_n) !(answer) || (answer_index == partner_index));
-  assert property (@(posedge clk) disable iff (!rst_n) new_onehot == (new_valid ? 32'(1) << new_index : 32'(0)));
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(new_valid) || (new_line == alloc_line_seen && new_id == alloc_id_seen));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(answer) || (answer_index == partner_index));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) new_onehot == (new_valid ? 32'(1) << new_index : 32'(0)));
+`endif
 
 endmodule

@@ -1305,16 +1305,23 @@ module lcu_stage (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_alloc) || (free_vec[head_new] && new_vec[head_new]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(tail_alloc) || (free_vec[tail_new_slot] && !(head_alloc && head_new == tail_new_slot)));
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(head_alloc) || (free_vec[head_new] && new_vec[head_new]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_alloc) || (free_vec[tail_new_slot] && !(head_alloc && head_new == tail_new_slot)));
   // The match registers lag an allocation by one cycle, so the check skips
   // that cycle as the head does.
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_seen || ($onehot0(line_vec) && $onehot0(unit_vec)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(tail_alloc) || (reserved != 6'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(compq_push) || (!compq_valid[compq_wr]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(ready_take && loader_take));
-  assert property (@(posedge clk) disable iff (!rst_n) !(act_plain && tail_end));
-  assert property (@(posedge clk) disable iff (!rst_n) 7'(free_total) + 7'd1 >= 7'(reserved));
-  assert property (@(posedge clk) disable iff (!rst_n) !(head_alloc && head_alloc_last) && !(merge_take && merge_take_last));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) alloc_seen || ($onehot0(line_vec) && $onehot0(unit_vec)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(tail_alloc) || (reserved != 6'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(compq_push) || (!compq_valid[compq_wr]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(ready_take && loader_take));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(act_plain && tail_end));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) 7'(free_total) + 7'd1 >= 7'(reserved));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(head_alloc && head_alloc_last) && !(merge_take && merge_take_last));
+`endif
 
 endmodule

@@ -653,18 +653,25 @@ module lcu_tail (
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_valid && in_beat == 2'd0) || (!line_full[in_sel]));
-  assert property (@(posedge clk) disable iff (!rst_n) !((state == P_CREQ || state == P_PREQ) && beat_valid) || (resp_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(decide) || (slot_id == cur_id[4:0]));
-  assert property (@(posedge clk) disable iff (!rst_n) head_full == line_full[out_sel]);
-  assert property (@(posedge clk) disable iff (!rst_n) head_select == LINES'(1) << out_sel);
-  assert property (@(posedge clk) disable iff (!rst_n) tail_begin == (decide && cur_merge));
-  assert property (@(posedge clk) disable iff (!rst_n) tail_write == (state == P_MWRITE) && tail_end == (state == P_MEND));
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_load) || (head_code == line_buffer[out_sel][7:0]));
-  assert property (@(posedge clk) disable iff (!rst_n) decide_phase == (state == P_IDLE ||
+`ifndef SYNTHESIS
+  // Registers hold the simulator's start values until the first reset, so the checks start after it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(rd_valid && in_beat == 2'd0) || (!line_full[in_sel]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !((state == P_CREQ || state == P_PREQ) && beat_valid) || (resp_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(decide) || (slot_id == cur_id[4:0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_full == line_full[out_sel]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_select == LINES'(1) << out_sel);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) tail_begin == (decide && cur_merge));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) tail_write == (state == P_MWRITE) && tail_end == (state == P_MEND));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(slot_load) || (head_code == line_buffer[out_sel][7:0]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) decide_phase == (state == P_IDLE ||
                    (state == P_PLAIN && push_count == 2'd3) || (state == P_PREQ && line_end)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(decide) || (cur_compressed == buf_compressed[out_sel] &&
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(decide) || (cur_compressed == buf_compressed[out_sel] &&
                    cur_replay == buf_replay[out_sel] && cur_merge == buf_merge[out_sel] &&
                    cur_replayed == buf_replayed[out_sel] && cur_answered == buf_answered[out_sel]));
+`endif
 
 endmodule
