@@ -5,7 +5,8 @@ Run list
 Every run that decided something is listed below, with its record. Figures are at the SS
 corner with 5% OCV derates and 30 ps setup uncertainty, with ideal clocks up to run 08 and
 propagated clocks from run 09. Run 11's figures are sign-off's, after its own extraction;
-its DRC column counts the router's markers.
+its DRC column counts the router's markers, and run 12's the deck's markers in the rules
+that stock blocks keep.
 
 =====  ===========  ===========  ========  =========  ========  ========  ===  ===========  ============================
 Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC  Area um2     Record
@@ -23,6 +24,7 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC  A
 09     lcu_channel  global rte   -1.9      -0.002     +4.1      0         -    16,707       09_partition_timing_and_tree.rst
 10     lcu_top      global rte   -943      -704       -26       527,136   -    256,878 die  10_top_first_route.rst
 11     lcu_channel  sign-off     -9.8      -0.034     -28.8 FF  0         5353 28,420 die   11_partition_route_signoff.rst
+12     lcu_channel  sign-off     -9.8      -0.034     -28.8 FF  0         78   28,420 die   12_partition_signoff_full.rst
 =====  ===========  ===========  ========  =========  ========  ========  ===  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 08's WNS is the crossing bound with
