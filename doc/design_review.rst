@@ -9,7 +9,8 @@ run or flow run that covers it. A second review found five more cases (R2-1 to R
 review of the changed plan eight (R3-1 to R3-8). They follow in the same form with the
 decision on each, and so does the one case that the protocol model check found (MC-1). The
 review of the plan as changed by the first full pass (spine height, clock distribution and the
-staging pool's pending state copy) gave fifteen more (R4-1 to R4-15). Section
+staging pool's pending state copy) gave fifteen more (R4-1 to R4-15), and the review of the
+top's response region and link pins four (R5-1 to R5-4). Section
 numbers refer to the Horgena-LCU specification unless the interface specification is named.
 
 1 Findings of the first review
@@ -321,10 +322,10 @@ each, are given below.
        power via stacks stand on every eighth M7 track, so about 103 links a column meet a
        via pad every 5.4 um over row 0, where M7 is the only routing layer.
      - high
-     - Open. The stacks are to be left off the link span of each column, or the link pins
-       kept off the stack tracks with a wider span, and the power script is to stop on a pad
-       on a link track.
-     - run 10 (global route)
+     - Fixed. The link pins are spread over the usable M7 tracks of each column, which
+       exclude the stack tracks, and the power script stops if a stack lies on a pin's
+       track (floorplan 4.2).
+     - run 10, run 13 (global route)
    * - R4-3
      - The clock distribution (gate cloning, the tree on the port net, the SRAM and
        partition taps) and the split of the 600 ps insertion and 100 ps skew limits between
@@ -427,3 +428,55 @@ each, are given below.
      - Fixed. Utilization (50.9%), throughput and latency were measured again on the changed
        RTL and are unchanged except utilization.
      - run 09, bench
+
+6 Findings of the review of the response region
+===============================================
+
+The plan was changed by the top's second layout pass: the response buffers of all six links
+moved to one region at the west end of the spine, the plain channels lost their rows, and
+the scheduler link pins were spread over each column. A review of the changed plan against
+the requirements gave the four cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - R5-1
+     - Section 3 of the floorplan still put the first registers of each response line in
+       the link regions, which are the response buffer flops, and the region table counted
+       them in both regions with the link heights of the trial spine (17.2 um).
+     - high
+     - Fixed in the document. The floorplan script gives each cell one owner and the
+       response buffers' owner wins, so the link regions hold 1,389 cells (284 um2) and
+       the response region 6,882 (2,508 um2). The table now shows those figures.
+     - run 13 (floorplan)
+   * - R5-2
+     - The ``rsp_*`` budget (469 ps to registers beside the partition pins) and the credit
+       back into the partition do not fit once the response buffers of ``u_chan2`` and
+       ``u_chan5`` stand 217 to 409 um from their pins: 450 to 490 ps of repeated wire plus
+       setup at 1.1 ps/um.
+     - high
+     - Open. The budget is to be split again on the measured route of the response lines,
+       or a register stage added with more credits and entries.
+     - run 13 (top timing)
+   * - R5-3
+     - The link pins are spread over 145 um whatever the place of their partition pins, so
+       a link's offset to its partition pin, up to 39 um, is taken in the spine, and row 1's
+       route grows to about 337 um against the 300 ps top share of the ``sch_*`` budget.
+     - medium
+     - Open. Each pin is to take the usable track nearest its partition pin, widened only
+       until M7 is about 70% used, and the budget split again on the measured route.
+     - run 13 (top timing)
+   * - R5-4
+     - A cell left over a partition is moved to the nearer spine edge, up to 172 um, where
+       a row of the arm or of its own region may be nearer, and notch cells moved down may
+       land in the response region. The row area still counts the channel rows.
+     - low
+     - Open. Cells are to move to the nearest row of their own region or the nearest top
+       row, with the count and largest move reported.
+     - run 13 (placement)

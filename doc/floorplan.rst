@@ -141,16 +141,23 @@ apart, well within a 1.6 um M8 strap over a 0.288 um pin.
 3 Regions
 =========
 
-Cells are assigned to regions by tracing the netlist, not by name. The logic on each
-partition's link (its write buffer and its two response lines) is every cell between that
-partition's ``req_*`` and ``rsp_*`` pins and the first registers. A cell shared by two
-partitions stays free. The port logic is traced the same way from the ``fab0_*`` and
-``fab1_*`` ports, less the link logic, and the AHB block is found as in 2.3.
+Cells are assigned to regions by tracing the netlist. The logic on each partition's link (its
+write buffer and the logic at its response pins) is every cell between that partition's
+``req_*`` and ``rsp_*`` pins and the first registers, less the response buffers. A cell shared by two
+partitions stays free, and every cell has one owner. The response buffers of all six links (``u_fab0`` and ``u_fab1``,
+``g_link[*].u_rsp_buffer``, found by their register names) form one region at the west end of
+the spine, beside the port logic, because each port selects its response from the slots of
+three links in one cycle. With the buffers beside their own partitions, that select crossed
+the whole spine and missed by 943 ps (run 10). The port logic is traced from the ``fab0_*``
+and ``fab1_*`` ports, less the link and response logic, and the AHB block is found as in 2.3.
 
-The placer keeps other cells out of a region, so the middle half of the spine and the
-channels are left to the logic that serves several partitions (configuration crossing,
-event counters, reset and clock buffers) and to the repeaters of the line buses. No region
-touches a partition or the notch.
+The placer keeps other cells out of a region, so the rest of the spine is left to the logic
+that serves several partitions (configuration crossing, event counters, reset and clock
+buffers) and to the repeaters of the line buses. No region touches a partition or the notch.
+The plain channels take no cells: their rows, end caps and taps are removed after global
+placement and a placement blockage covers them, and any cell left over a partition or a
+channel is moved to the nearer edge of the spine before legalisation. Repeaters in the
+channels had pulled the spine's paths out across the rows (run 10).
 
 The regions are listed in the table below.
 
@@ -164,30 +171,35 @@ The regions are listed in the table below.
      - Cell area
      - Density
    * - ``link0`` to ``link2``
-     - partition column, the quarter of the spine below row 1 less the halo (17.2 um)
-     - 2,500 each
-     - 693 um2
-     - 24.4%
+     - partition column, the quarter of the spine below row 1 less the halo (29.4 um)
+     - 1,389 each
+     - 284 um2
+     - 5.8%
    * - ``link3`` to ``link5``
-     - partition column, the quarter of the spine above row 0 less the halo (17.2 um)
-     - 2,500 each
-     - 693 um2
+     - partition column, the quarter of the spine above row 0 less the halo (29.4 um)
+     - 1,389 each
+     - 284 um2
+     - 5.8%
+   * - ``response``
+     - the middle half of the spine over column 0, less the arm's halo (163.1 x 63.0 um)
+     - 6,882
+     - 2,508 um2
      - 24.4%
    * - ``port0``
      - arm from the spine's middle to the notch
-     - 1,791
-     - 446 um2
-     - 7.8%
+     - 1,729
+     - 432 um2
+     - 6.6%
    * - ``port1``
      - arm from the south edge to the spine's middle
-     - 1,793
-     - 446 um2
-     - 7.8%
+     - 1,733
+     - 432 um2
+     - 6.6%
    * - ``ahb``
      - arm above row 1
-     - 547
-     - 109 um2
-     - 45.2%
+     - 557
+     - 112 um2
+     - 46.4%
 
 
 4 Pins
@@ -245,11 +257,15 @@ straps of the M6 supply grid. The bands are listed below, from north to south.
 
 Each scheduler link leaves on M7 below its own column. Row 0's link (``sch3`` to ``sch5``)
 runs straight down from its partition pins over its own partition, and row 1's link
-(``sch0`` to ``sch2``) crosses the spine and row 0. The 618 pins of a column keep the order
-of the partition pins they belong to and take consecutive M7 tracks, skipping the tracks
-kept for the chip. They span 52.6 um of each column, centred on the partition pins they
-serve, so the links use a third of the free M7 tracks over row 0 (618 of 1,934 in a
-column).
+(``sch0`` to ``sch2``) crosses the spine and row 0. Over row 0 the top has M7 alone, so a
+link can neither turn nor pass a via pad there. The 618 pins of a column keep the order of the
+partition pins they belong to and are spread evenly over the M7 tracks above the column's
+partitions, less 10 um at each side, that are neither kept for the chip nor carry a supply via
+stack (1,419 such tracks in a column). A link pin therefore stands on about every second
+usable track, which leaves the global router's M7 capacity at about 55% used over row 0. With
+consecutive tracks over 52.6 um, about 103 links of a column met a via pad every 5.4 um, and
+the global route overflowed there (run 10). The power script stops if a stack lies on the
+track of an M7 pin.
 
 
 5 Chip tracks on M7

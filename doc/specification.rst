@@ -691,8 +691,9 @@ other dimensions are estimates derived in 8.3 and set by the first global route.
      - from the partition
      - sum of the above
 
-The spine holds the top's request and response buffers of each partition next to that
-partition's pins, and carries the two ports' line buses. The spine and the west arm are the top's
+The spine holds the top's request buffers of each partition next to that partition's pins,
+the response buffers of all six partitions at its west end beside the ports, and the two
+ports' line buses. The spine and the west arm are the top's
 logic regions. The clock enters on the west edge at the spine, and its trunk runs along the spine
 to a clock pin at the middle of each partition's pin edge.
 

@@ -39,9 +39,10 @@ puts "cts: [llength $sram_pins] SRAM and [llength $block_pins] block clock pins 
 # three buffer levels. The gate is clocked that much earlier than the
 # registers that launch its enable, and the enable path loses the difference.
 # Each gate is therefore cloned until it drives at most gate_limit sinks close
-# to it, and every copy is a stronger gate of the main flavour.
-set gate_limit  20
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_$main_flavour]
+# to it, and every copy is a stronger gate of the main flavour. An ICGx3 with
+# 20 sinks gave 106 ps of clock slew at TT, against the kit's 60 ps.
+set gate_limit  12
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_$main_flavour]
 
 proc sink_location {pin} {
     lassign [$pin getAvgXY] ok x y

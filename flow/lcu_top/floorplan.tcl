@@ -296,10 +296,22 @@ proc make_region {name cells x1 y1 x2 y2} {
     return $group
 }
 
+# The response buffers of all six links stand together at the west end of
+# the spine, beside the fabric ports, because each port selects its response
+# from the slots of three links in one cycle. Only the partitions' registered
+# response lines then cross the spine.
+set response_cells {}
+foreach inst [$block getInsts] {
+    if {[string match {u_fab[01].g_link*.u_rsp_buffer.*} [$inst getName]]} {
+        lappend response_cells [$inst getName]
+        dict set owners [$inst getName] response
+    }
+}
+
 foreach name $partitions {
     set cells {}
     foreach cell [dict get $members $name] {
-        if {[llength [dict get $owners $cell]] == 1} {
+        if {[dict get $owners $cell] eq $name} {
             lappend cells $cell
         }
     }
@@ -313,6 +325,10 @@ foreach name $partitions {
         make_region link$index $cells $left [expr {$spine_y + $halo}] $right [expr {$spine_y + $depth}]
     }
 }
+
+set response_depth [expr {0.25 * $spine_height}]
+make_region response $response_cells [expr {$arm_width + $halo}] [expr {$spine_y + $response_depth}] \
+    [expr {$arm_width + $part_width}] [expr {$row1_y - $response_depth}]
 
 # The port logic stands in the arm beside its own pins: port 0 serves row 1
 # and takes the upper half, port 1 the lower. The AHB block, found by its
@@ -437,9 +453,11 @@ place_west $ahb_ports $ahb_start 1
 # South edge pins
 # ----------------------------------------------------------------------------
 # Each scheduler link leaves on M7 below its own column, row 0's link straight
-# down from its partition and row 1's across the spine and over row 0. The
-# pins of a column keep the order of the partition pins they belong to and
-# take consecutive M7 tracks that the chip has not kept.
+# down from its partition and row 1's across the spine and over row 0, where
+# M7 is the top's only layer. The pins of a column keep the order of the
+# partition pins they belong to and are spread evenly over the usable M7
+# tracks above the column's partitions (less an edge margin): tracks that the
+# chip has not kept and that carry no supply via stack.
 set m7         [$tech findLayer M7]
 set m7_size    [list [um [$m7 getWidth]] $pin_depth]
 set m7_blocked [dict create]
@@ -448,10 +466,11 @@ foreach track [m7_blocked_tracks] {
 }
 set m7_free {}
 foreach track [lsort -integer [[$block findTrackGrid $m7] getGridX]] {
-    if {![dict exists $m7_blocked $track]} {
+    if {![dict exists $m7_blocked $track] && ![m7_stack_track $track]} {
         lappend m7_free $track
     }
 }
+set link_margin [dbu 10.0]
 
 for {set column 0} {$column < 3} {incr column} {
     set wanted {}
@@ -467,22 +486,26 @@ for {set column 0} {$column < 3} {incr column} {
         }
     }
     set wanted [lsort -integer -index 1 $wanted]
-    set mean 0
-    foreach entry $wanted {
-        incr mean [lindex $entry 1]
-    }
-    set mean [expr {$mean / [llength $wanted]}]
 
-    set index 0
-    while {[lindex $m7_free $index] < $mean} {
-        incr index
+    set outline [[$block findInst u_chan$column] getBBox]
+    set usable {}
+    foreach track $m7_free {
+        if {$track >= [$outline xMin] + $link_margin && $track <= [$outline xMax] - $link_margin} {
+            lappend usable $track
+        }
     }
-    set index [expr {$index - [llength $wanted] / 2}]
+    set count [llength $wanted]
+    if {[llength $usable] < $count} {
+        error "floorplan: column $column has [llength $usable] usable M7 tracks for $count links"
+    }
+    set index 0
     foreach entry $wanted {
-        place_pin -pin_name [lindex $entry 0] -layer M7 -location [list [um [lindex $m7_free $index]] [expr {$pin_depth / 2}]] \
+        set track [lindex $usable [expr {((2 * $index + 1) * [llength $usable]) / (2 * $count)}]]
+        place_pin -pin_name [lindex $entry 0] -layer M7 -location [list [um $track] [expr {$pin_depth / 2}]] \
             -pin_size $m7_size -force_to_die_boundary
         incr index
     }
+    puts [format "floorplan: column %d, %d links on %d usable M7 tracks" $column $count [llength $usable]]
 }
 
 set unplaced {}

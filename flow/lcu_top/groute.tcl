@@ -13,14 +13,16 @@ set_parasitic_estimates
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The scheduler links fill every free M7 track of their 52.6 um span at the
-# south edge, where the power via pads take every eighth track as well, so
-# the route overflows there however long it runs. It is allowed to, and the
-# overflow is reported for the detailed route to resolve or leave.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.20
-global_route -congestion_iterations 1 -allow_congestion \
+# Over the partitions M7 is the top's only layer, and the scheduler links
+# cross row 0 on it. The top's regions are sparse (6 to 25% of their rows), so
+# pin access takes less of M2 and M3 than in the partition. The router's extra
+# iterations on this floorplan go on for hours, each round taking the
+# double-spacing rule off a few more clock nets, so the route ends after its
+# first pass with its overflow reported.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -congestion_iterations 0 -allow_congestion \
     -congestion_report_file $build/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

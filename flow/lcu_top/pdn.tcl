@@ -131,8 +131,8 @@ pdngen -failed_via_report $build/pdn_failed_vias.rpt
 set m7          [$tech findLayer M7]
 set m7_pitch    [$m7 getPitchX]
 set m7_blocked  [m7_blocked_tracks]
-set stack_phase [expr {[lindex $m7_blocked 0] + 2 * $m7_pitch}]
-set stack_step  [expr {8 * $m7_pitch}]
+set stack_phase [m7_stack_phase]
+set stack_step  [m7_stack_step]
 set via_m6      [$tech findVia VIA67]
 set via_m8      [$tech findVia VIA78]
 set pad_half    [expr {int(ceil([$m7 getArea] * $units * $units / [$m7 getWidth] / 2.0))}]
@@ -197,6 +197,29 @@ foreach name {VDD VSS} {
     }
 }
 puts "pdn: $stacks via stacks from M6 to M8"
+
+# A stack on the track of an M7 signal pin would cut that pin's only way
+# over the partitions.
+set pin_tracks [dict create]
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M7"} {
+                dict set pin_tracks [expr {([$box xMin] + [$box xMax]) / 2}] [$port getName]
+            }
+        }
+    }
+}
+set on_pins 0
+foreach x [dict keys $pin_tracks] {
+    if {[m7_stack_track $x]} {
+        incr on_pins
+        puts "pdn: pin [dict get $pin_tracks $x] lies on the stack track at [um $x] um"
+    }
+}
+if {$on_pins} {
+    error "pdn: $on_pins M7 signal pins lie on supply stack tracks"
+}
 
 # ----------------------------------------------------------------------------
 # Every fourth M7 track kept free

@@ -64,6 +64,89 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved cells moved from the notch to the spine"
 
+# The channels east of each partition take no cells. Repeaters legalised
+# there pulled the spine's paths out across the rows. The blockages come
+# after global placement, whose density model does not converge with them,
+# and cells left over a partition or a channel are moved to the nearer edge
+# of the spine first, since the legaliser searches slowly over the blocks.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set keep_out $partition_boxes
+set channels {}
+foreach box $partition_boxes {
+    lassign $box x1 y1 x2 y2
+    set east [[$block getDieArea] xMax]
+    foreach other $partition_boxes {
+        if {[lindex $other 1] == $y1 && [lindex $other 0] >= $x2} {
+            set east [expr {min($east, [lindex $other 0])}]
+        }
+    }
+    if {$east > $x2} {
+        odb::dbBlockage_create $block $x2 $y1 $east $y2
+        lappend keep_out [list $x2 $y1 $east $y2]
+        lappend channels [list $x2 $y1 $east $y2]
+    }
+}
+
+# The channel rows lose their end caps and taps with the rows.
+proc inside_channel {box} {
+    foreach channel $::channels {
+        lassign $channel x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed 0
+foreach row [$block getRows] {
+    if {[inside_channel [$row getBBox]]} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+set removed_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [inside_channel [$inst getBBox]]} {
+        odb::dbInst_destroy $inst
+        incr removed_cells
+    }
+}
+puts "place: $removed channel rows and $removed_cells end caps and taps removed"
+
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [$row_height dy]
+proc move_to_spine {} {
+    global block keep_out spine_bottom spine_top row_height
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set height [[$inst getMaster] getHeight]
+        foreach box $keep_out {
+            lassign $box x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y + $height > $y1 && $y < $y2} {
+                if {$y < $spine_bottom} {
+                    $inst setLocation $x [expr {$spine_bottom + 2 * $row_height}]
+                } else {
+                    $inst setLocation $x [expr {$spine_top - $height - 2 * $row_height}]
+                }
+                incr moved
+                break
+            }
+        }
+    }
+    return $moved
+}
+puts "place: [move_to_spine] cells moved from the partitions and channels to the spine"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -71,6 +154,7 @@ puts "place: $moved cells moved from the notch to the spine"
 # cells are legalised.
 estimate_parasitics -placement
 repair_design
+puts "place: [move_to_spine] repair buffers moved from the partitions and channels to the spine"
 
 # ----------------------------------------------------------------------------
 # Legalisation
@@ -90,7 +174,6 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# A cell left over a partition may be half a partition from the nearest row.
 detailed_placement -max_displacement {120 100}
 optimize_mirroring
 check_placement -verbose

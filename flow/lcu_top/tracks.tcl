@@ -30,3 +30,17 @@ proc m7_blocked_tracks {} {
     }
     return $blocked
 }
+
+# The supply via stacks from M6 to M8 stand on every eighth M7 track, two
+# tracks past a blocked one, so that neither a blocked track nor its
+# neighbours carry one. Signal pins on M7 keep off these tracks too.
+proc m7_stack_step {} {
+    return [expr {8 * [[[ord::get_db_tech] findLayer M7] getPitchX]}]
+}
+proc m7_stack_phase {} {
+    set pitch [[[ord::get_db_tech] findLayer M7] getPitchX]
+    return [expr {[lindex [m7_blocked_tracks] 0] + 2 * $pitch}]
+}
+proc m7_stack_track {x} {
+    return [expr {($x - [m7_stack_phase]) % [m7_stack_step] == 0}]
+}
