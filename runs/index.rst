@@ -25,10 +25,12 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC  A
 10     lcu_top      global rte   -943      -704       -26       527,136   -    256,878 die  10_top_first_route.rst
 11     lcu_channel  sign-off     -9.8      -0.034     -28.8 FF  0         5353 28,420 die   11_partition_route_signoff.rst
 12     lcu_channel  sign-off     -9.8      -0.034     -28.8 FF  0         78   28,420 die   12_partition_signoff_full.rst
+13     lcu_top      repair       -521      -39.0      +5.1      -         -    256,878 die  13_top_second_pass.rst
+13     lcu_top      global rte   -527      -71.8      -79.8     637,566   -    256,878 die  13_top_second_pass.rst
 =====  ===========  ===========  ========  =========  ========  ========  ===  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 08's WNS is the crossing bound with
 ``scan_en`` held at 0; its ``clk`` paths meet (+22.8 ps). Run 09's figures are those of the
 RTL of commit ff4a4b3. The picture ``lcu_channel_placed.png`` is made by ``make picture``
-from run 06, and ``lcu_top_placed.png`` from run 10's global route database by the same
+from run 06, and ``lcu_top_placed.png`` from run 13's global route database by the same
 commands.

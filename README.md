@@ -10,28 +10,32 @@ partitions and holds the AHB-Lite registers. It is built in ASAP7 at 1.066 GHz (
 
 ![Top after global route](runs/lcu_top_placed.png)
 
-The design is not signed off. The RTL is frozen at commit ff4a4b3 (specification 8.8).
-The partition is routed, streamed out and judged by the sign-off command (run 11): after two
-of the router's passes it keeps 5,353 router markers, so routing, LVS and DRC fail, setup
-misses by 9.8 ps at SS and hold by up to 28.8 ps at FF, and the gate-level bench stops on a
-top assertion that is armed before reset. The top is placed, clock-treed and globally routed,
-but its route overflows over the south row of partitions, where the scheduler links cross on
-M7 alone (run 10), so it has no detailed route, GDS or sign-off run yet.
+The design is not signed off. The RTL is frozen at commit ff4a4b3 (specification 8.8); the
+later commit 02415eb only arms the testbench assertions after the first reset, and both
+netlists are unchanged by it. The partition is routed, streamed out and judged by one whole
+run of the sign-off command (run 12, `runs/signoff.csv`): it fails on clock pin slew at TT,
+and routing, LVS, DRC, slack and electrical stay open from its route of two router passes
+(5,353 markers), with setup 9.8 ps short at SS and hold up to 28.8 ps short at FF. The top's
+floorplan was reworked (run 13): the link pins are spread, the response buffers stand in one
+region at the west end of the spine, and the channels are empty, which took the WNS after
+repair from -768 to -521 ps. Its global route still overflows in the spine and over row 0.
 
 ## Targets and results
 
 The table compares the targets of the specification with the latest measured figures, and
-names the run of each (`runs/index.rst`). Bench, coverage and mutant figures come from
+names the run of each (`runs/index.rst`). Bench, coverage and mutant figures of the partition
+come from its whole sign-off run (run 12), those of the top from
 `signoff run --only bench,coverage,mutants` on the RTL of commit ff4a4b3.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,951 after synthesis | 09 | size check passes, estimate missed |
 | Top cells | 15,000 estimate (ceiling 30,000) | 33,466 after synthesis | 10 | size check passes, estimate missed |
-| Setup, partition, SS with OCV | 0 ps | -9.8 ps on 5 endpoints after routing (sign-off); -1.9 ps at global route | 11, 09 | open |
-| Hold, partition | 0 ps | -7.3 ps at SS, -14.3 ps at TT, -28.8 ps at FF (762 endpoints) after routing | 11 | open |
-| Partition routing, LVS, DRC | clean | 5,353 router markers after two passes, 196 shorts in LVS, 78 markers of the kit's DRC deck on 6 rules | 11 | open |
-| Setup, top, SS with OCV | 0 ps | -943 ps WNS, -704 ns TNS at global route | 10 | open |
+| Setup, partition, SS with OCV | 0 ps | -9.8 ps on 5 endpoints after routing (sign-off); -1.9 ps at global route | 12, 09 | open |
+| Hold, partition | 0 ps | -7.3 ps at SS, -14.3 ps at TT, -28.8 ps at FF (762 endpoints) after routing | 12 | open |
+| Clock pin slew, partition, TT | 60 ps | 105.97 ps on 3,900 of 18,002 pins (gates of 20 sinks; the flow now clones to 12) | 12 | open |
+| Partition routing, LVS, DRC | clean | 5,353 router markers after two passes (4,375 in sign-off's count), 196 shorts in LVS, 78 markers of the kit's DRC deck on 6 rules | 12 | open |
+| Setup, top, SS with OCV | 0 ps | -521 ps WNS, -39 ns TNS after repair; -527 ps, -71.8 ns at global route | 13 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.649 | bench | open (R2-4) |
 | Throughput, write-only and read-only | 1 beat a cycle each way | 1.000 and 0.772 | bench | write met, read open |
@@ -43,27 +47,28 @@ names the run of each (`runs/index.rst`). Bench, coverage and mutant figures com
 | Clock insertion and skew | 600 ps and 100 ps | partition registers 260 to 350 ps; top registers 400 to 550 ps, partition pins 130 to 357 ps | 09, 10 | open (flat timing not run) |
 | Scan chains | one clock each, at most 1,000 flops | partition 20 of 900 flops, top 21 of 210 to 692; partition flushed by `make scan-shift-lcu_channel` | 09, 10 | partition met, top not simulated |
 | Control outputs after reset | no unknown value | 24 outputs known from the second reset edge (`make four-state`) | CI | met |
-| Static IR drop | 1% partition, 2% top, 3% in all | not measured | - | open |
+| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.31% (2.18 mV, ideal supplies at its M6 pins); top not measured | 12 | partition met, top open |
 | Chip-rule count | zero | routed partition: 547 trunk shapes off M5 and M6, spacing and padding clean | 11 | open |
 | Die area | from 50% start utilization | partition 28,420 um2, top 256,878 um2 (L) | 10 | derived (specification 8.8) |
 
 ## Closed and open
 
-Closed: the specification and interface (`doc/`), the design review table with four
+Closed: the specification and interface (`doc/`), the design review table with five
 reviews and the model check, two Murphi models (`make model`), the reference model, the whole
 RTL at full size (frozen at commit ff4a4b3), the self-checking testbench with twelve runs,
 constraints by level and mode, the make-driven flow of both levels to GDS (run through the
-partition's GDS and the top's global route), the partition's timing views from its routed
+partition's GDS and sign-off and the top's global route), the partition's timing views from its routed
 database, the project's own checks (four-state reset simulation, scan shift simulation,
 target checks, chip-rule count, IR sum, flat timing), and CI.
 
-Open: a clean detailed route and a whole sign-off run of the partition with its hold repaired
-at FF; the detailed route, GDS and sign-off run of the top; the top's
-global route overflow over row 0 (review finding R4-2: the scheduler link pins fill every free
-M7 track of their span, beside the power via pads); the top's setup misses, which follow the
-230 ps clock spread between the partitions; the flat timing across both levels, insertion and
-skew, and the IR sum; the mixed throughput goal (R2-4); and the review findings R4-1 to R4-15
-that are not fixed (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
+Open: a clean detailed route of the partition, with its hold repaired at FF and its clock
+tree built again with the smaller gate groups (the ECO tried on the routed database made the
+router route every net again, run 12); the top's global route overflow in the spine and over
+row 0, its setup misses (the response lines of the eastern partitions and the scheduler links
+do not fit their budgets, R5-2 and R5-3), and its detailed route, GDS and sign-off run; the
+flat timing across both levels, insertion and skew, the top's IR drop and the IR sum; the
+top's scan shift simulation; the mixed throughput goal (R2-4); and the review findings that
+are not fixed (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
 
 ## Use
 
