@@ -88,6 +88,14 @@ name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the AHB registers select on NONSEQ and SEQ alike, so only htrans[1] is read"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
