@@ -44,8 +44,9 @@ come from its whole sign-off run (run 12), those of the top from
 | Partition utilization at start | 50% | 50.9% (165.24 x 171.99 um outline) | 09 | met (within 2 points) |
 | Plain channels | at most 12 um | 10.008 um | 10 | met (`make targets-lcu_top`) |
 | SLVT cells | at most 35% | 13.2% (routed partition, `make targets-lcu_channel`), 26.9% (top after repair) | 11, 10 | met so far |
-| Clock insertion and skew | 600 ps and 100 ps | partition registers 260 to 350 ps; top registers 400 to 550 ps, partition pins 130 to 357 ps | 09, 10 | open (flat timing not run) |
-| Scan chains | one clock each, at most 1,000 flops | partition 20 of 900 flops, top 21 of 210 to 692; partition flushed by `make scan-shift-lcu_channel` | 09, 10 | partition met, top not simulated |
+| Clock insertion and skew | 600 ps and 100 ps | flat, SS: 661 ps insertion, 360 ps skew over 121,849 registers (partition registers 432 to 661 ps, top 301 to 469 ps); FF: 443 ps and 251 ps | 14 | open |
+| Flat timing, both levels | 0 ps | setup -521 ps at SS, -434 ps at FF; hold -37 ps at SS, -92 ps at FF (`make flat-timing`, the top after one router pass) | 14 | open |
+| Scan chains | one clock each, at most 1,000 flops | partition 20 of 900 flops, top 21 of 210 to 692; all 141 chains of the routed top with its six partitions flushed by `make scan-shift-lcu_top` (964 shift cycles, Icarus, 1,488 s) | 09, 14 | met |
 | Control outputs after reset | no unknown value | 24 outputs known from the second reset edge (`make four-state`) | CI | met |
 | Static IR drop | 1% partition, 2% top, 3% in all | partition 0.31% (2.18 mV, ideal supplies at its M6 pins); top not measured | 12 | partition met, top open |
 | Chip-rule count | zero | routed partition: 547 trunk shapes off M5 and M6, spacing and padding clean | 11 | open |
