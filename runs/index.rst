@@ -27,6 +27,8 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC  A
 12     lcu_channel  sign-off     -9.8      -0.034     -28.8 FF  0         78   28,420 die   12_partition_signoff_full.rst
 13     lcu_top      repair       -521      -39.0      +5.1      -         -    256,878 die  13_top_second_pass.rst
 13     lcu_top      global rte   -527      -71.8      -79.8     637,566   -    256,878 die  13_top_second_pass.rst
+14     lcu_top      sign-off     -521      -29.8      -99 FF    637,566   -    256,878 die  14_top_route_signoff.rst
+14     both         flat         -521      -59.1      -92 FF    -         -    -            14_top_route_signoff.rst
 =====  ===========  ===========  ========  =========  ========  ========  ===  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 08's WNS is the crossing bound with

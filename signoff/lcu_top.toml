@@ -108,6 +108,12 @@ reason = "the flow stitches the scan chains after placement; the RTL ties scan_o
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_chan0.rst_n", "u_chan1.rst_n", "u_chan2.rst_n", "u_chan3.rst_n", "u_chan4.rst_n", "u_chan5.rst_n"]
+reason = "each partition releases the core reset through its own two-stage synchronizer, judged at the partition's level"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
@@ -121,7 +127,7 @@ reason = "the reset synchronizers stay off the chains, so shift keeps the functi
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "core_rst_n", "ahb_hresetn"]
+from   = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_reset_sync.rst_n_out", "ahb_hresetn"]
 reason = "request and acknowledge of the configuration handshake, and each domain's view of the other's reset, through two-stage synchronizers"
 
 [[crossing]]

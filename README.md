@@ -18,7 +18,13 @@ and routing, LVS, DRC, slack and electrical stay open from its route of two rout
 (5,353 markers), with setup 9.8 ps short at SS and hold up to 28.8 ps short at FF. The top's
 floorplan was reworked (run 13): the link pins are spread, the response buffers stand in one
 region at the west end of the spine, and the channels are empty, which took the WNS after
-repair from -768 to -521 ps. Its global route still overflows in the spine and over row 0.
+repair from -768 to -521 ps. Its global route still overflows in the spine and over row 0,
+and one pass of the detailed router left 1,027,468 violations (run 14). That routed top was
+streamed out with its partitions and judged by a whole sign-off run: function, logic,
+placement, grid, parasitics, corners and macros pass, while LVS (1,088 shorts), DRC, slack
+(setup -521 ps, hold -99 ps), electrical, structure and crossings fail. Flat timing across
+both levels misses setup by 521 ps and hold by 92 ps, with 661 ps of clock insertion and
+360 ps of skew.
 
 ## Targets and results
 
@@ -35,21 +41,23 @@ come from its whole sign-off run (run 12), those of the top from
 | Hold, partition | 0 ps | -7.3 ps at SS, -14.3 ps at TT, -28.8 ps at FF (762 endpoints) after routing | 12 | open |
 | Clock pin slew, partition, TT | 60 ps | 105.97 ps on 3,900 of 18,002 pins (gates of 20 sinks; the flow now clones to 12) | 12 | open |
 | Partition routing, LVS, DRC | clean | 5,353 router markers after two passes (4,375 in sign-off's count), 196 shorts in LVS, 78 markers of the kit's DRC deck on 6 rules | 12 | open |
-| Setup, top, SS with OCV | 0 ps | -521 ps WNS, -39 ns TNS after repair; -527 ps, -71.8 ns at global route | 13 | open |
+| Setup, top, SS with OCV | 0 ps | -521 ps after one router pass (sign-off, 593 endpoints, `ahb_hresetn` into its 938 ps bound); -521 ps, -39 ns TNS after repair | 14, 13 | open |
+| Hold, top | 0 ps | -82 ps at SS, -93 ps at TT, -99 ps at FF (sign-off) | 14 | open |
+| Top routing, LVS, DRC | clean | one router pass: 1,027,468 violations, 1,088 shorts in LVS, 22 rules of the kit's deck broken | 14 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.649 | bench | open (R2-4) |
 | Throughput, write-only and read-only | 1 beat a cycle each way | 1.000 and 0.772 | bench | write met, read open |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.5% / 98.1% (top) | CI | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 17 of 20, top 27 of 30 and 14 of 20 | CI | met |
 | Partition utilization at start | 50% | 50.9% (165.24 x 171.99 um outline) | 09 | met (within 2 points) |
-| Plain channels | at most 12 um | 10.008 um | 10 | met (`make targets-lcu_top`) |
-| SLVT cells | at most 35% | 13.2% (routed partition, `make targets-lcu_channel`), 26.9% (top after repair) | 11, 10 | met so far |
+| Plain channels | at most 12 um | 10.008 um | 14 | met (`make targets-lcu_top`) |
+| SLVT cells | at most 35% | 13.2% (routed partition, `make targets-lcu_channel`), 21.0% (routed top, `make targets-lcu_top`) | 11, 14 | met |
 | Clock insertion and skew | 600 ps and 100 ps | flat, SS: 661 ps insertion, 360 ps skew over 121,849 registers (partition registers 432 to 661 ps, top 301 to 469 ps); FF: 443 ps and 251 ps | 14 | open |
 | Flat timing, both levels | 0 ps | setup -521 ps at SS, -434 ps at FF; hold -37 ps at SS, -92 ps at FF (`make flat-timing`, the top after one router pass) | 14 | open |
 | Scan chains | one clock each, at most 1,000 flops | partition 20 of 900 flops, top 21 of 210 to 692; all 141 chains of the routed top with its six partitions flushed by `make scan-shift-lcu_top` (964 shift cycles, Icarus, 1,488 s) | 09, 14 | met |
 | Control outputs after reset | no unknown value | 24 outputs known from the second reset edge (`make four-state`) | CI | met |
 | Static IR drop | 1% partition, 2% top, 3% in all | partition 0.31% (2.18 mV, ideal supplies at its M6 pins); top not measured | 12 | partition met, top open |
-| Chip-rule count | zero | routed partition: 547 trunk shapes off M5 and M6, spacing and padding clean | 11 | open |
+| Chip-rule count | zero | routed partition: 547 trunk shapes off M5 and M6; routed top: 3,046 trunk shapes off M6 and M7; spacing, padding and blocked M7 tracks clean | 11, 14 | open |
 | Die area | from 50% start utilization | partition 28,420 um2, top 256,878 um2 (L) | 10 | derived (specification 8.8) |
 
 ## Closed and open
@@ -57,19 +65,20 @@ come from its whole sign-off run (run 12), those of the top from
 Closed: the specification and interface (`doc/`), the design review table with five
 reviews and the model check, two Murphi models (`make model`), the reference model, the whole
 RTL at full size (frozen at commit ff4a4b3), the self-checking testbench with twelve runs,
-constraints by level and mode, the make-driven flow of both levels to GDS (run through the
-partition's GDS and sign-off and the top's global route), the partition's timing views from its routed
+constraints by level and mode, the make-driven flow of both levels to GDS (run through both
+levels' GDS and a whole sign-off run of each), the partition's timing views from its routed
 database, the project's own checks (four-state reset simulation, scan shift simulation,
 target checks, chip-rule count, IR sum, flat timing), and CI.
 
 Open: a clean detailed route of the partition, with its hold repaired at FF and its clock
 tree built again with the smaller gate groups (the ECO tried on the routed database made the
 router route every net again, run 12); the top's global route overflow in the spine and over
-row 0, its setup misses (the response lines of the eastern partitions and the scheduler links
-do not fit their budgets, R5-2 and R5-3), and its detailed route, GDS and sign-off run; the
-flat timing across both levels, insertion and skew, the top's IR drop and the IR sum; the
-top's scan shift simulation; the mixed throughput goal (R2-4); and the review findings that
-are not fixed (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
+row 0, which left its detailed route of one pass full of shorts (run 14); the top's setup and
+hold misses (the response lines of the eastern partitions and the scheduler links do not fit
+their budgets, R5-2 and R5-3, and the `ahb_hresetn` path cannot meet its 938 ps bound); the
+partitions' clock taps, about 150 ps late in flat timing; the top's IR drop and the IR sum;
+the mixed throughput goal (R2-4); and the review findings that are not fixed
+(`doc/design_review.rst`). Each miss stands in `signoff/pending`.
 
 ## Use
 
