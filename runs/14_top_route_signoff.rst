@@ -61,7 +61,11 @@ Sign-off
 ========
 
 The sign-off command ran on the routed top with ``--record`` and twelve cores. The groups
-below had ended after 94 minutes.
+below had ended after 94 minutes. After 2 hours 11 minutes the timing audit of the shift mode
+at SS was still running, and the routing, power, IR, clocks, SDC, constrained, exceptions,
+levels and record checks had not reported, so the run gave no verdict line and wrote no
+figures to ``runs/signoff.csv``. The top's IR drop and the IR sum are therefore not
+measured.
 
 ===========  ========  =====================================================================
 Check        Verdict   Result

@@ -20,9 +20,11 @@ floorplan was reworked (run 13): the link pins are spread, the response buffers 
 region at the west end of the spine, and the channels are empty, which took the WNS after
 repair from -768 to -521 ps. Its global route still overflows in the spine and over row 0,
 and one pass of the detailed router left 1,027,468 violations (run 14). That routed top was
-streamed out with its partitions and judged by a whole sign-off run: function, logic,
-placement, grid, parasitics, corners and macros pass, while LVS (1,088 shorts), DRC, slack
-(setup -521 ps, hold -99 ps), electrical, structure and crossings fail. Flat timing across
+streamed out with its partitions and given to a whole sign-off run, which had not ended
+after 2 hours 11 minutes (its routing, power, IR, clock and constraint checks were still
+out, so it wrote no verdict or record). Of its finished groups, function, placement, grid,
+parasitics, corners and macros pass, while LVS (1,088 shorts), DRC, slack (setup -521 ps,
+hold -99 ps), electrical, structure and crossings fail. Flat timing across
 both levels misses setup by 521 ps and hold by 92 ps, with 661 ps of clock insertion and
 360 ps of skew.
 
