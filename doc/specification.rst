@@ -504,8 +504,12 @@ register, masked by the synchronized core reset (2.7).
 The AHB-Lite slave and its registers run on ``hclk``. A commit copies ``CTRL``, the markers and
 ``WINDOW`` into a holding register, and a request and acknowledge handshake with two-stage
 synchronizers carries it to ``clk``. The holding register changes only while the handshake is
-idle, so the core does not capture a changing value. ``WINDOW`` takes effect when the transfer
-arrives. The markers and the compression enable are taken into use only when a core reset ends,
+idle, so the core does not capture a changing value. The handshake and the holding register
+are cleared only while both resets are asserted (2.7). Each domain sees the other's reset
+through a two-stage synchronizer, and ``ahb_hresetn`` first passes a register on ``hclk``,
+because the bus delivers it late in the ``hclk`` cycle, as AHB input data, and a port cannot
+reach a ``clk`` synchronizer within the crossing bound (5). ``WINDOW`` takes effect when the
+transfer arrives. The markers and the compression enable are taken into use only when a core reset ends,
 because changing them under traffic would misread every stored pair. A marker write of all
 zeros or all ones gets an error response, which keeps markers out of zero-filled and erased
 data.
@@ -559,6 +563,10 @@ crossings are listed below. Each is bounded by a maximum delay of one ``clk`` pe
    * - Core reset status
      - ``clk`` to ``hclk``
      - ``lcu_sync``, read as ``COMMIT.CORE_RESET``
+   * - AHB reset status
+     - ``hclk`` to ``clk``
+     - register on ``hclk``, then ``lcu_sync``; clears the core side of the handshake while
+       both resets are asserted
    * - ``rst_n``
      - asynchronous
      - ``lcu_reset_sync`` in the top and in each partition

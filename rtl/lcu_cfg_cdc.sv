@@ -52,10 +52,19 @@ module lcu_cfg_cdc
     .q     (core_running)
   );
 
+  // The AHB reset arrives late in the hclk cycle (it is timed as AHB input
+  // data), so it is registered on hclk before it crosses into the core domain;
+  // a port cannot feed a synchronizer within the crossing bound.
+  logic hresetn_q;
+
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
   lcu_sync u_ahb_running (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (hresetn),
+    .d     (hresetn_q),
     .q     (ahb_running)
   );
 

@@ -127,7 +127,7 @@ reason = "the reset synchronizers stay off the chains, so shift keeps the functi
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_reset_sync.rst_n_out", "ahb_hresetn"]
+from   = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_reset_sync.rst_n_out", "u_cfg_cdc.hresetn_q"]
 reason = "request and acknowledge of the configuration handshake, and each domain's view of the other's reset, through two-stage synchronizers"
 
 [[crossing]]
