@@ -19,6 +19,9 @@ THREADS      = 4
 ROUTE_THREADS = 12
 DROUTE_ITERATIONS ?= 64
 REPAIR_ITERATIONS ?= 40
+# Timing repair after the tree sees the slow and the fast corner together, so
+# that hold is repaired where it is shortest. Other stages time at SS.
+REPAIR_CORNERS = SS FF
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM     = $(FLOW_HOME)/platforms/asap7
 OPENROAD     = openroad -exit -no_init -threads $(THREADS)
@@ -117,17 +120,18 @@ build/$(1)/cts.odb: build/$(1)/cts.stamp build/$(1)/scan.odb
 	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -log build/$(1)/cts.log $$(call stage_script,$(1),cts)
 
 build/$(1)/repair.stamp: build/$(1)/cts.stamp FORCE
-	$$(call stamp,$$< $(FLOW_COMMON) $$(call stage_script,$(1),repair),$(REPAIR_ITERATIONS))
+	$$(call stamp,$$< $(FLOW_COMMON) $$(call stage_script,$(1),repair),$(REPAIR_ITERATIONS) $(REPAIR_CORNERS))
 
 build/$(1)/repair.odb: build/$(1)/repair.stamp build/$(1)/cts.odb
-	LEVEL=$(1) BUILD=build/$(1) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) \
+	LEVEL=$(1) BUILD=build/$(1) REPAIR_ITERATIONS=$(REPAIR_ITERATIONS) CORNERS="$(REPAIR_CORNERS)" \
 	  $(OPENROAD) -log build/$(1)/repair.log $$(call stage_script,$(1),repair)
 
 build/$(1)/groute.stamp: build/$(1)/repair.stamp FORCE
-	$$(call stamp,$$< $(FLOW_COMMON) $$(call stage_script,$(1),groute))
+	$$(call stamp,$$< $(FLOW_COMMON) $$(call stage_script,$(1),groute),$(REPAIR_CORNERS))
 
 build/$(1)/groute.odb: build/$(1)/groute.stamp build/$(1)/repair.odb
-	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -log build/$(1)/groute.log $$(call stage_script,$(1),groute)
+	LEVEL=$(1) BUILD=build/$(1) CORNERS="$(REPAIR_CORNERS)" \
+	  $(OPENROAD) -log build/$(1)/groute.log $$(call stage_script,$(1),groute)
 
 build/$(1)/route.stamp: build/$(1)/groute.stamp FORCE
 	$$(call stamp,$$< $(FLOW_COMMON) $$(call stage_script,$(1),route),$(DROUTE_ITERATIONS))

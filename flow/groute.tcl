@@ -28,10 +28,12 @@ report_tns
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# The routes lengthen some nets that placement estimated short. A bounded
-# setup pass and a hold pass on the routed parasitics come before the
-# detailed route, and the nets they touch are routed again.
+# The routes lengthen some nets that placement estimated short. A slew and
+# capacitance pass, a bounded setup pass and a hold pass on the routed
+# parasitics come before the detailed route, and the nets they touch are
+# routed again. With CORNERS set to SS and FF, hold is repaired at both.
 set_false_path -setup -from [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_iterations 40 -repair_tns 0 -skip_gate_cloning \
     -max_utilization 75
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 80
