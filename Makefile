@@ -295,6 +295,39 @@ ci-early-lcu_top: build/lcu_top/synth.v $(ABSTRACT)/early.done
 .PHONY: ci-early-lcu_channel ci-early-lcu_top
 
 # ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# Both levels are built to GDS and judged by the sign-off command with
+# --record, and then by the project's own checks on the routed levels. Every
+# step runs even after one fails, and the target fails when any of them did.
+SIGNOFF_JOBS ?= 6
+
+signoff: lcu_channel-final abstract lcu_top-final lcu_top-feed-points
+	@status=0; \
+	$(SIGNOFF) run signoff/lcu_channel.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lcu_channel || status=1; \
+	$(SIGNOFF) run signoff/lcu_top.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/lcu_top || status=1; \
+	$(MAKE) -k scan-shift-lcu_channel scan-shift-lcu_top targets-lcu_channel targets-lcu_top \
+	  chip-rules-lcu_channel chip-rules-lcu_top flat-timing ir-total || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, netlist, DEF and SPEF of each level, the partition's LEF and timing
+# views, and the constraints by mode, gathered in one folder.
+HANDOFF = build/handoff
+
+handoff: lcu_channel-final abstract lcu_top-final
+	@mkdir -p $(HANDOFF)/lcu_channel $(HANDOFF)/lcu_top
+	for level in $(LEVELS); do \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def build/$$level/final.spef \
+	    flow/sdc/$$level.func.sdc flow/sdc/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(ABSTRACT)/lcu_channel.lef $(foreach c,SS TT FF,$(ABSTRACT)/lcu_channel_$(c).lib) $(HANDOFF)/lcu_channel/
+
+.PHONY: signoff handoff
+
+# ----------------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------------
 -include model/model.mk
