@@ -226,17 +226,68 @@ foreach entry $sram_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Constraints with the tree in place
+# ----------------------------------------------------------------------------
+# Port delays now count from the mean register arrival, so the SDC is read
+# again once the tree is marked built.
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source flow/rules.tcl
+set_parasitic_estimates
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Hardened block clock taps
 # ----------------------------------------------------------------------------
 # A hardened block clocks its registers a whole tree later than its clock
-# pin. Each block pin therefore gets a buffer of its own, placed at the pin
-# and driven from the nearest net of the tree's first tap_depth levels below
-# the root buffer, so that the block's registers are clocked about when the
-# top's are.
+# pin, by the insertion delay that its timing view gives. Each block pin
+# therefore gets a buffer of its own, placed at the pin and driven from the
+# net of the tree's first tap_depth levels whose arrival is nearest to the
+# top's median register arrival less that delay, so that the block's
+# registers are clocked about when the top's are. The taps themselves are left
+# out of the search, so that no block is clocked through another block's tap.
+proc view_insertion {master pin corner} {
+    set file [open build/$master/${master}_$corner.lib]
+    set text [read $file]
+    close $file
+    set delays {}
+    set start [string first "pin(\"$pin\")" $text]
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first $type $text $start]
+        if {$start < 0 || $at < 0 ||
+            ![regexp -start $at {cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text -> delay]} {
+            error "cts: no $type for $master/$pin in the $corner view"
+        }
+        lappend delays $delay
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+set register_arrivals {}
+if {[llength $block_pins]} {
+    foreach clock_pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $clock_pin] ref_name] ni $blocks} {
+            lappend register_arrivals [get_property $clock_pin arrival_max_rise]
+        }
+    }
+    set register_arrivals [lsort -real $register_arrivals]
+    set median_arrival [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+    puts [format "cts: median register clock arrival %.1f ps" $median_arrival]
+}
+
 set tap_depth    5
+set stage_delay  38.0
+set stage_length [expr {80 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set block_taps   {}
 set block_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$main_flavour]
 foreach entry $block_pins {
     lassign $entry pin root
+    set master [[[$pin getInst] getMaster] getName]
+    set insertion [view_insertion $master [[$pin getMTerm] getName] [lindex $corners 0]]
+    set target [expr {$median_arrival - $insertion}]
+    lassign [$pin getAvgXY] ok x y
     set level [list $root]
     set candidates {}
     for {set depth 0} {$depth <= $tap_depth + 1 && [llength $level]} {incr depth} {
@@ -246,7 +297,8 @@ foreach entry $block_pins {
                 lappend candidates $net
             }
             foreach sink [$net getITerms] {
-                if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+                if {[$sink isInputSignal] && [string match BUF* [[[$sink getInst] getMaster] getName]] &&
+                    ![string match *_clock_tap* [[$sink getInst] getName]]} {
                     foreach output [[$sink getInst] getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
@@ -260,41 +312,64 @@ foreach entry $block_pins {
     if {![llength $candidates]} {
         error "cts: no tree below [$root getName]"
     }
-    lassign [$pin getAvgXY] ok x y
+
+    # The tap is a chain of repeaters, one every stage_length along the
+    # spine, so its delay is counted by stages
     set source ""
     set best 1e30
     foreach net $candidates {
-        lassign [[$net getFirstOutput] getAvgXY] ok dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best} {
-            set best $distance
+        set driver [$net getFirstOutput]
+        lassign [$driver getAvgXY] ok dx dy
+        set stages [expr {max(1, int(ceil((abs($x - $dx) + abs($y - $dy)) / double($stage_length))))}]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] \
+                         arrival_max_rise]
+        set error_ps [expr {abs($arrival + $stages * $stage_delay - $target)}]
+        if {$error_ps < $best} {
+            set best $error_ps
             set source $net
+            set start [list $dx $dy $stages]
         }
     }
+
+    # Repeaters run along x first, at the source's height, then along y
+    lassign $start dx dy stages
+    set span_x [expr {abs($x - $dx)}]
+    set span [expr {$span_x + abs($y - $dy)}]
+    set net $source
     set name "[[$pin getInst] getName]_clock_tap"
-    set tap [odb::dbInst_create $block $block_master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$tap findITerm A] connect $source
-    [$tap findITerm Y] connect $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set run [expr {$span * $stage / $stages}]
+        if {$run <= $span_x} {
+            set sx [expr {$dx + ($x > $dx ? $run : -$run)}]
+            set sy $dy
+        } else {
+            set sx $x
+            set sy [expr {$dy + ($y > $dy ? 1 : -1) * ($run - $span_x)}]
+        }
+        set stage_name [expr {$stage == $stages ? $name : "${name}_$stage"}]
+        set repeater [odb::dbInst_create $block $block_master $stage_name]
+        set output [odb::dbNet_create $block $stage_name]
+        $output setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation [expr {int($sx)}] [expr {int($sy)}]
+        $repeater setPlacementStatus PLACED
+        set net $output
+    }
     $pin connect $net
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    puts "cts: [[$pin getInst] getName]/clk on $name, from [$source getName]"
+    lappend block_taps [list $pin $target $source $stages]
 }
 
-# ----------------------------------------------------------------------------
-# Constraints with the tree in place
-# ----------------------------------------------------------------------------
-# Port delays now count from the mean register arrival, so the SDC is read
-# again once the tree is marked built.
-set ::clock_tree_built 1
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-source flow/rules.tcl
-set_parasitic_estimates
-estimate_parasitics -placement
+if {[llength $block_taps]} {
+    estimate_parasitics -placement
+}
+foreach entry $block_taps {
+    lassign $entry pin target source stages
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    puts [format "cts: %s on a tap of %d repeaters from %s, arrival %.1f ps against %.1f ps" \
+              $name $stages [$source getName] $arrival $target]
+}
 
 report_clock_skew
 report_clock_min_period

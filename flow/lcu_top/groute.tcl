@@ -30,4 +30,22 @@ set_false_path -setup -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# Slew, capacitance and hold are repaired on the routed parasitics, at SS and
+# FF when CORNERS names both. Setup is left to the stages before, since its
+# worst paths are the response merge and the register read crossing, which
+# buffers do not mend.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+global_route -start_incremental
+detailed_placement -max_displacement {120 100}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 write_db $build/groute.odb

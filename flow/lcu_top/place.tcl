@@ -11,6 +11,13 @@ set_parasitic_estimates
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port but the clocks meets one buffer, as in the partition, so that the
+# chip's wires see one known load.
+buffer_ports
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # With an L-shaped die the global placer counts the whole notch into the
