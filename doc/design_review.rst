@@ -10,7 +10,8 @@ review of the changed plan eight (R3-1 to R3-8). They follow in the same form wi
 decision on each, and so does the one case that the protocol model check found (MC-1). The
 review of the plan as changed by the first full pass (spine height, clock distribution and the
 staging pool's pending state copy) gave fifteen more (R4-1 to R4-15), and the review of the
-top's response region and link pins four (R5-1 to R5-4). Section
+top's response region and link pins four (R5-1 to R5-4). The review of the register on the
+AHB reset and of the repeater taps of the partition clocks gave three (R6-1 to R6-3). Section
 numbers refer to the Horgena-LCU specification unless the interface specification is named.
 
 1 Findings of the first review
@@ -349,9 +350,14 @@ each, are given below.
        an early level of the top tree while the spine registers beside it sit at full depth,
        and the alignment set at SS moves at FF.
      - high
-     - Open. The tap is to be chosen from computed arrivals with the partition's measured
-       insertion, and the boundary checked at FF by the flat timing script.
-     - flat timing script at FF
+     - Partly fixed. Each partition tap is now a chain of repeaters, one every 80 um along
+       the spine, hung on the tree net whose arrival with the chain's delay best meets the
+       top's median register arrival less the insertion delay of the partition's timing
+       view (``flow/cts.tcl``). At global route the far partitions' pins are still about
+       145 ps later than that target, and hold at FF misses by 13.8 ps on 11 endpoints after
+       repair (run 15, R6-1 and R6-2). The boundary at FF has not yet been checked by the
+       flat timing script on routed levels.
+     - run 15 (global route), flat timing script at FF
    * - R4-6
      - Registers behind cloned gates are clocked one gate delay after ungated ones, which
        the tree does not balance, so paths from ungated to gated registers (scan paths
@@ -480,3 +486,59 @@ the requirements gave the four cases below.
      - Open. Cells are to move to the nearest row of their own region or the nearest top
        row, with the count and largest move reported.
      - run 13 (placement)
+
+7 Findings of the review of the AHB reset register and the clock taps
+=====================================================================
+
+The plan was changed after run 14: ``ahb_hresetn`` passes one ``hclk`` register before the
+synchronizer into ``clk``, and each partition's clock pin is driven by a chain of repeaters
+along the spine, balanced against the insertion delay of the partition's timing view. A
+review of the changed plan against the requirements found the register sound through an AHB
+reset alone, both resets together, each released first, and a commit in the first cycle
+after each. It gave the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - R6-1
+     - The pins of the three columns stand 113, 288 and 463 um from the west edge and the
+       chain gains about 35 ps every 80 um, so the far column is clocked about 140 ps after
+       the near one even from the earliest start net, which breaks the 100 ps skew limit
+       before either level's own tree is counted. The plan also read as if the start net
+       were chosen by its own arrival, without the chain's delay.
+     - high
+     - Open. The text now says that the start net is chosen by its arrival plus the
+       chain's delay, as ``flow/cts.tcl`` does. Run 15 measured the taps at 200, 236 and
+       312 ps against a target of 167 ps. Matching every chain to the far column's delay,
+       with the top's tree later by the same amount, or a clock entry at the middle column
+       are the fixes to weigh.
+     - run 15 (top tree), flat timing script
+   * - R6-2
+     - A partition clocked late against the spine registers beside it loses hold on its
+       registered inputs at FF and setup on its ``sch_*`` outputs in row 1, while its own
+       constraints assume a clock aligned with the top's, so only flat timing finds it.
+       The offset is also set from the SS view alone.
+     - medium
+     - Open. At the top's global route (run 15), after hold repair at SS and FF, 11
+       scheduler read inputs of ``u_chan5`` miss hold by up to 13.8 ps at FF and the row 1
+       write data outputs miss setup by up to 140 ps. The tap arrival is to enter the
+       partition's constraints as clock latency, with minimum delays, and the balance is to
+       be checked at FF as well.
+     - run 15 (top timing), flat timing script at FF
+   * - R6-3
+     - Section 2.7 said that an AHB reset alone resets the holding register, and section 4
+       that the holding register is cleared only while both resets are asserted, so the
+       markers that a later core reset loads could not be checked from the text.
+     - low
+     - Fixed in the document. Neither statement matched the RTL, whose holding register has
+       no reset. Both sections now say that the holding register and the core's committed
+       configuration keep their values through an AHB reset alone, so the next core reset
+       loads the last committed configuration, and that only the handshake needs both
+       resets.
+     - no bench case yet checks the markers after an AHB reset and then a core reset

@@ -337,10 +337,11 @@ line not written since the reset gives an undefined result. It always returns a 
 data, error flag and partner lines are undefined. A line written after the reset reads back
 correctly whatever its partner holds.
 
-An AHB reset alone returns the AHB registers to their reset values. The holding register is
-also reset, unless a transfer to the core is in progress, which then finishes with the values
-it carries. The core keeps the configuration it has loaded, and traffic is not disturbed. The
-next core reset loads the holding register, so software commits again after an AHB reset.
+An AHB reset alone returns the AHB registers to their reset values. The holding register and
+the core's committed configuration keep their values, and a transfer to the core that is in
+progress finishes with the values it carries. The core keeps the configuration it has loaded,
+and traffic is not disturbed. The next core reset loads the last committed configuration, so
+software commits again after an AHB reset to make the core follow the registers.
 
 The ready of each fabric port is masked by the synchronized core reset, which falls as soon as
 ``rst_n`` does, so no request is taken at the first clock edge of a core reset. In the first
@@ -504,8 +505,9 @@ register, masked by the synchronized core reset (2.7).
 The AHB-Lite slave and its registers run on ``hclk``. A commit copies ``CTRL``, the markers and
 ``WINDOW`` into a holding register, and a request and acknowledge handshake with two-stage
 synchronizers carries it to ``clk``. The holding register changes only while the handshake is
-idle, so the core does not capture a changing value. The handshake and the holding register
-are cleared only while both resets are asserted (2.7). Each domain sees the other's reset
+idle, so the core does not capture a changing value. The handshake is cleared, and the core's
+committed configuration returns to its reset values, only while both resets are asserted
+(2.7). Each domain sees the other's reset
 through a two-stage synchronizer, and ``ahb_hresetn`` first passes a register on ``hclk``,
 because the bus delivers it late in the ``hclk`` cycle, as AHB input data, and a port cannot
 reach a ``clk`` synchronizer within the crossing bound (5). ``WINDOW`` takes effect when the
@@ -704,6 +706,13 @@ the response buffers of all six partitions at its west end beside the ports, and
 ports' line buses. The spine and the west arm are the top's
 logic regions. The clock enters on the west edge at the spine, and its trunk runs along the spine
 to a clock pin at the middle of each partition's pin edge.
+
+Each partition's clock pin is driven by a chain of repeaters, one every 80 um along the spine.
+The chain starts at the net of the top's tree whose arrival, with the chain's delay added, best
+meets the top's median register arrival less the partition's insertion delay, which its timing
+view gives as the clock tree path at SS. The partition's registers are then clocked about when the top's are, except where
+the chain's own delay (about 35 ps a repeater) is longer than that difference, as for the far
+column.
 
 6.2 Partition
 -------------

@@ -8,16 +8,16 @@ lcu_channel,bench_read_beats_per_cycle,0.772
 lcu_channel,bench_read_latency_cycles,9
 lcu_channel,bench_write_beats_per_cycle,1
 lcu_channel,bench_write_compressed_share,1
-lcu_channel,cell_area_um2,13682.5
+lcu_channel,cell_area_um2,14387
 lcu_channel,core_area_um2,27695.9
 lcu_channel,die_area_um2,28419.6
 lcu_channel,excepted_endpoints,8
 lcu_channel,exceptions,6
-lcu_channel,hold_slack_ns,-0.028838
+lcu_channel,hold_slack_ns,0.001125
 lcu_channel,max_delays_ns,0.938
 lcu_channel,period_ns,0.938
-lcu_channel,power_mw,33.6488
-lcu_channel,setup_slack_ns,-0.009776
+lcu_channel,power_mw,35.1223
+lcu_channel,setup_slack_ns,-0.019199
 lcu_channel,synth_cells,81949
-lcu_channel,timed_endpoints,75460
-lcu_channel,wire_length_um,710880
+lcu_channel,timed_endpoints,76300
+lcu_channel,wire_length_um,723160
