@@ -91,9 +91,11 @@ IR drop                        0.31%                        0.31%
 The setup misses run from ``u_tail.ctx_pair`` into ``u_stage.partner_held``. The slew misses
 lie on nets that the detailed route lengthened, worst ``u_link_in.rd_data[123]`` at 0.482 ns,
 and the clock pin misses on one leaf group, worst ``u_comp.load_buffer[861]``, whose gate is
-an ICGx5 with 12 sinks. OpenROAD's own extraction of the same routed database gives that pin
-20.9 ps of slew at SS, and the cause of the difference has not been found. All three want an
-ECO on the routed database, which has not been written. The project's own checks on the
+an ICGx5 with 12 sinks. Ten of them stand in a row beside the gate and two 36 um away, so the
+gated net carries 21 fF of wire. With the sign-off run's TT parasitics OpenSTA gives that pin
+130.9 ps, as sign-off does, while OpenROAD's own extraction of the same routed database gives
+20.9 ps at SS, so the flow's final stage does not see the miss. All three want an ECO on the
+routed database, which has not been written. The project's own checks on the
 routed partition gave the results below.
 
 =============================  ======================================================  ======
