@@ -82,12 +82,25 @@ opt
 
 setundef -zero
 
+# A full pass of the generic optimizer ahead of ABC folds constant and
+# undefined mux inputs, and the word-level muxes that it shares are mapped
+# again before ABC sees them.
+opt -full
+techmap
+opt -fast
+opt_clean -purge
+
 set constraints $build/abc.constr
 set stream [open $constraints w]
 puts $stream "set_driving_cell BUFx2_ASAP7_75t_$main_flavour"
 puts $stream "set_load 3.898"
 close $stream
 abc -D $period -constr $constraints {*}$liberty_args {*}$dont_use_args
+
+# ABC maps each output cone on its own and can leave two like gates on the
+# same inputs, which are merged here.
+opt_merge -share_all
+opt_clean -purge
 
 splitnets
 opt_clean -purge
