@@ -14,12 +14,20 @@ MODEL_FLAGS    := --threads $(MODEL_THREADS) --colour off --pack-state off
 
 # The message model has no idle step, so a state without successors is the
 # deadlock. The pipeline model idles every cycle and needs stutter detection.
-MODEL_FLAGS_lcu_messages := --deadlock-detection stuck
-MODEL_FLAGS_lcu_pipeline := --deadlock-detection stuttering
+MODEL_FLAGS_lcu_messages      := --deadlock-detection stuck
+MODEL_FLAGS_lcu_pipeline      := --deadlock-detection stuttering
+MODEL_FLAGS_lcu_pipeline_copy := --deadlock-detection stuttering
 
-.PHONY: model model-clean
+.PHONY: model model-copy model-clean
 
 model: $(MODEL_NAMES:%=$(MODEL_OUT)/%.log)
+
+# Late slot count model
+# It is left out of MODEL_NAMES because it runs about ten minutes on four
+# threads, so it has its own limit.
+model-copy: $(MODEL_OUT)/lcu_pipeline_copy.log
+
+$(MODEL_OUT)/lcu_pipeline_copy.log: MODEL_TIMEOUT := 1800
 
 $(MODEL_OUT)/%.log: $(MODEL_DIR)/%.m $(MODEL_DIR)/model.mk
 	@command -v $(MODEL_RUMUR) >/dev/null || { echo "model: $(MODEL_RUMUR) not found (apt package rumur)"; exit 1; }
