@@ -8,6 +8,8 @@ Horgena-LCU ordering and replay model check
 The ordering and replay rules of a partition (rules 1 to 9 of the specification's
 ordering rules, with the acceptance rule of the second review of the plan) are checked
 with two Murphi models of one pair. Both are written for Rumur and run by ``make model``.
+A third model, a version of the pipeline model with the staging pool's late slot counts
+(section 1.3), is run by ``make model-copy``.
 Each model holds one aligned pair (even line 0, odd line 1), its two memory slots, its
 collision set and a requester that writes and reads both lines, so every request of the
 model collides with every other.
@@ -81,6 +83,40 @@ write FIFO behind a waiting write, the plain write of a pair that finds the comp
 busy, the wait of a write for room in the completion queue, and the read of a staged line
 served from staging.
 
+1.3 Late slot count model
+-------------------------
+
+The staging pool writes the head and issue decisions of a cycle into a pending copy of the
+slot state, which is folded into the state in the next cycle. Every reader of the slot
+state sees the pending copy where it is valid, so the free count is exact at the start of
+each cycle. Write acceptance and merge reservation, however, decide on registered counts.
+In cycle c both use free less reserved slots at the start of cycle c-2, less one slot if a
+write allocated a slot in cycle c-2 or c-1 and less one more if a merge read reserved a
+slot in either of those cycles. A write is then taken when the result is at least 2 and a
+merge read issued when it is at least 1. Frees, released reservations and the slot that
+merge data takes from its reservation are not counted, because none of them lowers the
+count. The count registers are cleared by reset, so no write is taken and no merge read
+issued in the first two cycles.
+
+The RTL corrects by one slot for any allocation of the two cycles, not one for each. This is
+the same count because a write is never taken in the cycle after a pop (the head is judged
+again only a cycle later) and a merge read is never issued in the cycle after another
+(``merge_take_last``). The RTL asserts both.
+
+``model/lcu_pipeline_copy.m`` is the pipeline model with this rule. It keeps the free less
+reserved count of the last two cycles and their allocation and reservation flags, and
+takes both decisions from them at the start of each cycle, before any stage runs. A write
+and a merge reservation in one cycle therefore do not see each other, as in the RTL. The
+pipeline model instead issues the merge read first and judges the write on the count after
+it. A write allocates a slot when it stages a line, joins a merge or forms a pair that is
+written plain, and does not when it replaces a staged line or takes the compressor. A write
+head is loaded only in the cycle after the last one was taken, so writes are never taken in
+consecutive cycles here either, and a merge read waits a cycle after a reservation. Sizes,
+stages and all other rules are those of the pipeline model.
+
+The RTL also holds the write head for a cycle after merge data takes a slot. That hold is
+left out, because it only delays a write by one cycle and does not change either count.
+
 2 Properties
 ============
 
@@ -93,6 +129,12 @@ Property                                 Check
 Ownership                                every read data has a tag in flight for that slot, at
                                          most one merge read of the pair, pool slots and
                                          reservations never exceed the pool (pipeline only)
+Late slot count                          at the start of every cycle, the late count takes a
+                                         write only if free slots exceed reserved slots by two
+                                         and issues a merge read only if free slots exceed
+                                         reserved slots, both on the exact count, and no two
+                                         allocations or reservations fall in consecutive cycles
+                                         (late slot count model only)
 Data                                     a read returns one version of its line that is no older
                                          than the last write whose completion the requester took
                                          before presenting the read, and when everything has
@@ -146,28 +188,42 @@ With two lone writes of other pairs, as before the split, the pipeline model exp
 9,894,602 states in 258 s, too close to the limit of 300 s on a shared machine. It was
 therefore cut to one lone write of another pair. The acceptance rule still needs that
 write to be checked, and counterexample 1 is still found at that size (section 6). The
-results of ``make model`` with four threads are listed below, with the figures of the
-single-channel models for comparison.
+results of ``make model`` and ``make model-copy`` with four threads are listed below, with
+the figures of the single-channel models for comparison.
 
-==============  ========  ==========  ===========  ============  ========  ===============
-Model           Channels  State bits  States       Rules fired   Time (s)  Result
-==============  ========  ==========  ===========  ============  ========  ===============
-lcu_messages    single    253         6,628,192    23,829,284    18        No error found
-lcu_pipeline    single    375         5,984,128    46,451,565    109       No error found
-lcu_messages    four      297         10,678,847   43,676,257    28        No error found
-lcu_pipeline    four      406         5,612,319    45,092,093    190       No error found
-==============  ========  ==========  ===========  ============  ========  ===============
+=================  ========  ==========  ==========  ===========  ========  ===============  ==========
+Model              Channels  State bits  States      Rules fired  Time (s)  Result           Reductions
+=================  ========  ==========  ==========  ===========  ========  ===============  ==========
+lcu_messages       single    253         6,628,192   23,829,284   18        No error found   none
+lcu_pipeline       single    375         5,984,128   46,451,565   109       No error found   none
+lcu_messages       four      297         10,678,847  43,676,257   28        No error found   none
+lcu_pipeline       four      406         5,612,319   45,092,093   190       No error found   none
+lcu_pipeline_copy  four      420         21,072,200  172,816,405  585       No error found   none
+=================  ========  ==========  ==========  ===========  ========  ===============  ==========
 
 The times depend on the load of the machine. The same pipeline model took 138 s in an
 earlier run on a less loaded machine.
 
-The pending copy of the staging pool's slot state (R4-10) is not in the pipeline model.
-A version of the model in which the write acceptance and the merge reservation use the
-free less reserved count of two cycles before, with one slot more for each allocation and
-each reservation of those two cycles, and which checks the acceptance rule on the exact
-count at the start of every cycle, was run once. It explored 20.3 million states in 600 s
-without an error and did not finish, so it gives no result and the copy remains unchecked.
-That version is not kept.
+No run uses a reduction. The models have no scalarsets, so symmetry reduction does not
+apply, and Rumur stores every state whole, as it has no hash compaction. A "No error found"
+therefore covers every reachable state at these sizes. ``--pack-state off`` leaves the
+verifier's own bookkeeping unpacked and changes memory and time only.
+
+The late slot count model (R4-10) ran to completion with no error, at a peak of 1.9 GB of
+resident memory. It has 3.8 times the states of the pipeline model. Changed copies of it
+were run once each to show that its checks see the late count, and are not kept.
+
+* With the correction removed, the acceptance check failed after 1,382 states.
+* A check that fails when a write and a merge reservation are taken in one cycle from a
+  count of 2 and leave a count of 0 failed after 1,297 states. An even line times out, and
+  in one cycle its merge read reserves a slot and the odd line joins the merge. The merge
+  data then finds both lines staged and releases the reservation. Limited to the merge
+  read of a lone line of another pair, the same check failed after 90,875 states.
+* A check that fails when the late count holds a write that the exact count would take
+  failed after 1,688 states.
+* With the gap between merge reservations removed, the run found no error and explored the
+  same states and rules as the model. With three slots, two reservations never fall in
+  consecutive cycles, so the gap is not exercised at this size.
 
 4 What the models leave out
 ===========================
@@ -195,10 +251,14 @@ The models leave out the following, so the testbench covers them.
 * Reads that wait with a write at the write FIFO head (a third write of a line, or a full
   pool). The models never make a read wait there, so a design that does is covered for
   data and order but not for deadlock.
-* The staging pool's pending copy of the slot state. Every decision of the pipeline model
-  sees the exact slot state and the exact free and reserved counts, whereas the RTL
-  decides acceptance and merge reservations on counts two cycles old, corrected for the
-  allocations and reservations of those cycles.
+* The staging pool's pending copy of the slot state, except for the late counts. Every
+  other decision sees the exact slot state, which the RTL gives through the merged view of
+  copy and state. The late counts are checked only in the late slot count model, with
+  three pool slots, so the gap between merge reservations is not exercised.
+* Slot frees at the timing of the RTL. A pair that takes the compressor frees the slot of
+  its first line when the write is taken, not when the line has streamed out, and a lone
+  line of another pair leaves the pool with its reservation when its merge data returns.
+  The late count leaves frees out, so this affects only when a write can next be taken.
 
 5 Decisions
 ===========
@@ -364,4 +424,5 @@ partner line B0.
 ``make model`` runs Rumur on each model, compiles the verifier with ``cc -O2 -mcx16`` and
 runs it on four threads with a limit of 300 s, writing into ``build/model/``. The target
 fails when Rumur, the compiler or ``timeout`` is missing, when the verifier reports an
-error, when it runs past the limit, or when its output has no result. It runs outside CI.
+error, when it runs past the limit, or when its output has no result. ``make model-copy``
+runs the late slot count model in the same way with a limit of 1800 s. Neither runs in CI.
