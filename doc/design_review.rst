@@ -401,12 +401,16 @@ each, are given below.
        cannot be judged whether rule 9, the replaced-write rule and the acceptance rule of
        R2-1 still hold cycle by cycle.
      - high
-     - Open. Every reader of the slot state goes through the merged view of copy and state,
-       and all twelve bench runs and the mutant runs pass. A pipeline model with the copy's
-       late counts ran 20.3 million states in 600 s without an error and without finishing,
-       so it decides nothing (doc/model_check.rst); it showed that a write and a merge of
-       another pair taken in one cycle can take free less reserved slots from 2 to 0.
-     - bench, mutants; model run not finished
+     - Accepted. Every reader of the slot state goes through the merged view of copy and
+       state, and only write acceptance and merge reservation use late counts. The late
+       slot count model (ordering and replay model check, section 1.3) computes them as the
+       RTL does and ran to completion with no error in 21,072,200 states. The late count
+       never admits a write or merge read that the exact count refuses, and the data,
+       partner line (rule 9), replaced-write, order and deadlock checks all hold with it. A
+       write and a merge read taken in one cycle can still take free less reserved slots
+       from 2 to 0, and the merge data still finds its slot. The specification does not yet
+       describe the copy.
+     - ``make model-copy``, bench, mutants
    * - R4-11
      - The top floorplan document still gives the old outline, spine, pin positions and feed
        point counts.
