@@ -108,6 +108,7 @@ which judges every level.
 | `make scan-shift-LEVEL`, `make four-state` | the scan shift simulation of a level's final netlist, and the four-state reset simulation of the RTL |
 | `make ir-total` | the sum of both levels' static IR drop from their sign-off reports |
 | `make model` | the Murphi protocol models |
+| `make model-copy` | the pipeline model with the staging pool's late slot counts, about ten minutes on four threads |
 | `make congestion-map LEVEL=...` | the overflow of a level's global route drawn as `runs/LEVEL_congestion.png` |
 
 The partition's detailed route takes about two hours on ten threads (eight passes in run 15);
