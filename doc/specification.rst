@@ -200,6 +200,14 @@ taken from the write header FIFO only while free slots exceed reserved slots by 
 free slots exceed reserved slots, and it reserves one slot for the partner line that it brings
 back. One slot is then always left for merge data.
 
+Both decisions read free and reserved counts that the pool registers two cycles before, so
+that the slot state does not reach the write head in the same cycle. The count is corrected
+by one slot if either of those two cycles allocated a slot and by one if either reserved
+one. A write is never taken in two cycles in a row and a merge reservation never follows
+another, so one slot covers each. A write and a merge read taken in the same cycle do not
+see each other, and together they can take free slots less reserved slots from 2 to 0,
+which still leaves the slot that the merge data needs (R4-10).
+
 Writes are handled as follows.
 
 * A write whose partner line waits in WAIT completes a pair. The new line streams from the
