@@ -408,8 +408,8 @@ each, are given below.
        never admits a write or merge read that the exact count refuses, and the data,
        partner line (rule 9), replaced-write, order and deadlock checks all hold with it. A
        write and a merge read taken in one cycle can still take free less reserved slots
-       from 2 to 0, and the merge data still finds its slot. The specification does not yet
-       describe the copy.
+       from 2 to 0, and the merge data still finds its slot. Section 2.4 of the specification
+       describes the late counts.
      - ``make model-copy``, bench, mutants
    * - R4-11
      - The top floorplan document still gives the old outline, spine, pin positions and feed

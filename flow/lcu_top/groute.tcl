@@ -21,6 +21,14 @@ file delete -force $build/congestion.rpt $build/congestion_repair.rpt
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# The global router copies a block's obstruction on the layer below its top
+# routing layer onto the top layer itself, which would close M7 over the
+# partitions. M8 is handed to the router with no capacity instead, so that M7
+# keeps its real tracks and no route is placed on M8. The detailed route stops
+# at M7 again, because route.tcl sources the rules.
+set_routing_layers -signal M2-M8 -clock $clock_layers
+set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $build/congestion.rpt -verbose
 
