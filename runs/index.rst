@@ -52,6 +52,10 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 22     lcu_channel  repair       +8.3      0          +8.2      -         -        17,447       22_clock_gates_and_partition_pins.rst
 22     lcu_top      tree         -1,277    -5,003     -98.1     -         -        256,878 die  22_clock_gates_and_partition_pins.rst
 23     both         mutants      -         -          -         -         -        -            23_mutant_survivors.rst
+24     lcu_top      repair       -124.9    -2.49      +7.8      -         -        256,878 die  24_top_global_route_layers.rst
+24     lcu_top      groute it25  -         -          -         914       -        256,878 die  24_top_global_route_layers.rst
+25     lcu_channel  groute       +1.8      0          +4.5      0         -        -            24_top_global_route_layers.rst
+25     lcu_channel  route        -9.3      -0.014     +3.7      -         0        -            24_top_global_route_layers.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -64,3 +68,6 @@ RTL of commit ff4a4b3. The picture ``lcu_channel_placed.png`` is made by ``make 
 from run 06, and ``lcu_top_placed.png`` from run 21's repair stage database by the same
 commands. ``lcu_top_congestion.png`` is the overflow of run 21's first global route pass of
 the top, drawn by ``flow/congestion_map.py``.
+Run 24's top groute row is the router's congestion report at its 25th iteration, since the
+run was lost with its machine before it ended; run 25's route row is the ECO stage's
+extraction of the routed partition before its edits.

@@ -33,7 +33,7 @@ checks passed, size failed by 4 cells over its ceiling, and setup (-15.4 ps), cl
 (68.7 ps at TT) and slew on the scan enable open; routing, DRC, LVS, gatesim, IR and power pass. The top reached its global route: its first pass leaves 462,153 of overflow
 (612,052 in run 16), thinly over row 0, where both rows' scheduler links share M7, and at the
 south edge and the mouth of the spine; the router's own iterations reached 30 of 50 in
-85 minutes and were stopped, so the top was not routed in detail. The top has not been judged by the sign-off command on the current RTL, so its sign-off
+85 minutes and were stopped, so the top was not routed in detail. Runs 24 and 25 (commits 3871311 and a4f1d3e, `runs/24_top_global_route_layers.rst`) brought the partition to 77,934 logic cells, under its ceiling, and routed it clean again; its ECO stage's route stopped with a router fault, so it has no final stage or sign-off run on this netlist. The top's global route, with M8 given to the router at no capacity so that the partitions' M6 obstructions no longer close M7, fell to 914 of overflow at the router's 25th congestion iteration before that run was lost with its machine. The top has not been judged by the sign-off command on the current RTL, so its sign-off
 figures below are those of run 16, whose layout carries the RTL before these changes. Each figure names its run (`runs/index.rst`).
 
 
@@ -51,7 +51,7 @@ names the run of each. Bench, coverage and mutant figures come from
 | Hold, partition | 0 ps | +2.1 ps, met at SS, TT and FF after routing (sign-off) | 21 | met |
 | Partition routing, LVS, DRC | clean | no router violation after seven passes; routing, DRC and LVS pass in sign-off | 21 | met |
 | Setup, top, SS with OCV | 0 ps | -246.5 ps at the repair stage on the row 1 scheduler inputs, before their budget was split again (run 21); sign-off on the previous RTL: -681 ps at the response merge (run 16) | 21, 16 | open |
-| Top routing, LVS, DRC | clean | first global route pass: 462,153 of overflow (run 21); two router passes on the previous RTL left 213,324 violations (run 16) | 21, 16 | open |
+| Top routing, LVS, DRC | clean | global route: 914 of overflow at the 25th congestion iteration, run not ended (run 24; 462,153 after run 21's first pass); two router passes on the previous RTL left 213,324 violations (run 16) | 24, 21, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
