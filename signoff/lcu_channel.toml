@@ -32,7 +32,9 @@ sdc  = ["flow/sdc/lcu_channel.shift.sdc"]
 # The partition's share of the top's budgets: the scheduler links get the
 # specification's 355 ps plus 245 ps for the top's wires to a row 1
 # partition (specification 8.6), and the links to the top's spine 400 ps,
-# being registered on both sides.
+# being registered on both sides. The scheduler inputs arrive at least 60 ps
+# after the clock, which the top's wires give a row 1 partition and its hold
+# repair gives row 0 (flow/sdc/lcu_channel.func.sdc).
 [[timing.port]]
 name     = "*"
 driver   = "BUFx4_ASAP7_75t_R"
@@ -40,7 +42,7 @@ load_ff  = 4
 
 [[timing.port]]
 name      = "sch_*"
-input_ns  = [0.0, 0.6]
+input_ns  = [0.06, 0.6]
 output_ns = [0.0, 0.6]
 
 [[timing.port]]

@@ -84,8 +84,10 @@ set_output_delay {*}$outside -min [expr {-$link_late}]      [get_ports {wreq_cre
 # the partition's own share stays under 310 ps. The scheduler's side counts
 # from the top's mean register arrival, which the top's tree meets with this
 # partition's, so the window of the top's link registers does not apply here.
-set_input_delay  {*}$outside -max 600 [get_ports {sch_cmd_credit sch_wr_credit sch_rd_valid sch_rd_data sch_rd_tag sch_rd_last}]
-set_input_delay  {*}$outside -min 0   [get_ports {sch_cmd_credit sch_wr_credit sch_rd_valid sch_rd_data sch_rd_tag sch_rd_last}]
+# The inputs' minimum is 60 ps, as in functional mode.
+set sch_min_input 60
+set_input_delay  {*}$outside -max 600             [get_ports {sch_cmd_credit sch_wr_credit sch_rd_valid sch_rd_data sch_rd_tag sch_rd_last}]
+set_input_delay  {*}$outside -min $sch_min_input  [get_ports {sch_cmd_credit sch_wr_credit sch_rd_valid sch_rd_data sch_rd_tag sch_rd_last}]
 set_output_delay {*}$outside -max 600 [get_ports {sch_cmd_valid sch_cmd_write sch_cmd_addr sch_cmd_tag sch_wr_valid sch_wr_data sch_wr_last sch_rd_credit}]
 set_output_delay {*}$outside -min 0   [get_ports {sch_cmd_valid sch_cmd_write sch_cmd_addr sch_cmd_tag sch_wr_valid sch_wr_data sch_wr_last sch_rd_credit}]
 
