@@ -1633,7 +1633,11 @@ outside the block and up to 245 ps across the top. A row 1 partition's scheduler
 about 300 um from the south edge, over row 0 and the spine, and at the top's placement of run
 21 that route took 481 ps with 450 ps here, which left the top's own part of the budget 246 ps
 short (R4-12, R5-3). Every scheduler port is registered at its pin inside the partition, so
-the partition's own share of the cycle is small. The ``wreq_*``, ``rreq_*``,
+the partition's own share of the cycle is small. The scheduler inputs' minimum delay is
+60 ps: the top's wires to a row 1 partition take more than that at FF, and the top's hold
+repair pads the short row 0 links against the partition's timing view. With a minimum of 0,
+each input passed three or four hold buffers inside the partition (about 120 ps), and a row 1
+read data link missed setup at the top by 124.9 ps (run 24). The ``wreq_*``, ``rreq_*``,
 ``rsp_*``, ``cpl_*``, ``cfg_*`` and ``stat_*`` ports connect to registers in the spine and
 carry 400 ps. Their delays are widened by the window of the top's clock at the links (5.1),
 and the scheduler ports' are not. The flat timing script checks the sum over both levels.
