@@ -22,6 +22,33 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
+# Global route guides
+# ----------------------------------------------------------------------------
+# The routed database carries no guides of its routed nets, so the
+# incremental global route below would keep guides for the changed nets only
+# and the detailed router would take every other net for broken (run 25:
+# 17,759 nets with pins outside their guides, then a segmentation fault). The
+# global route stage's guides, written by flow/guides.tcl, are put back first.
+set guided 0
+foreach net [$block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+        incr guided
+    }
+    $net clearGuides
+}
+read_guides $build/groute.guide
+set unguided 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+puts "eco: $guided nets had guides in the routed database, $unguided routed nets without guides after reading the global route's"
+if {$unguided > 0} {
+    error "eco: $unguided routed nets have no global route guides"
+}
+
+# ----------------------------------------------------------------------------
 # Cell state before the edits
 # ----------------------------------------------------------------------------
 set before [dict create]
