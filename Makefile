@@ -151,10 +151,9 @@ build/$(1)/route.odb: build/$(1)/route.stamp build/$(1)/groute.odb
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/route.log $$(call stage_script,$(1),route)
 
 build/$(1)/eco.stamp: build/$(1)/route.stamp FORCE
-	$$(call stamp,$$< $(FLOW_COMMON) flow/extract.tcl flow/guides.tcl $$(call stage_script,$(1),eco),$(REPAIR_CORNERS))
+	$$(call stamp,$$< $(FLOW_COMMON) flow/extract.tcl $$(call stage_script,$(1),eco),$(REPAIR_CORNERS))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp build/$(1)/route.odb
-	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -log build/$(1)/guides.log flow/guides.tcl
 	LEVEL=$(1) BUILD=build/$(1) CORNERS="$(REPAIR_CORNERS)" \
 	  $(OPENROAD) -log build/$(1)/eco.log $$(call stage_script,$(1),eco)
 

@@ -24,28 +24,17 @@ report_check_types -max_slew -max_capacitance -violators
 # ----------------------------------------------------------------------------
 # Global route guides
 # ----------------------------------------------------------------------------
-# The routed database carries no guides of its routed nets, so the
-# incremental global route below would keep guides for the changed nets only
-# and the detailed router would take every other net for broken (run 25:
-# 17,759 nets with pins outside their guides, then a segmentation fault). The
-# global route stage's guides, written by flow/guides.tcl, are put back first.
-set guided 0
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]] > 0} {
-        incr guided
-    }
-    $net clearGuides
-}
-read_guides $build/groute.guide
+# The detailed route below starts from the global route's guides, which the
+# routed database keeps for every net (run 26: 100,692 of 100,692).
 set unguided 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] == 0} {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [llength [$net getGuides]] == 0} {
         incr unguided
     }
 }
-puts "eco: $guided nets had guides in the routed database, $unguided routed nets without guides after reading the global route's"
 if {$unguided > 0} {
-    error "eco: $unguided routed nets have no global route guides"
+    error "eco: $unguided signal nets have no global route guides"
 }
 
 # ----------------------------------------------------------------------------
@@ -236,12 +225,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+
+# The detailed router does not route only the nets whose wires are removed: it
+# assigns tracks for every net from its guides and, with the wires of the
+# untouched nets kept, its first pass left 17,872 nets with pins not reached
+# and 4,433 routed nets broken, then stopped with a segmentation fault (runs
+# 25 and 26, the second with the guides of the global route stage restored). Every signal
+# wire is therefore removed, and the ECO's route is a whole detailed route on
+# the guides, which keep the global route of the unchanged nets.
+set removed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr removed
     }
 }
-puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+puts "eco: wires of $removed signal nets removed for the detailed route"
 
 write_db $build/eco.odb

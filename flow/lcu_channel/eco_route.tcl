@@ -15,8 +15,9 @@ source flow/rules.tcl
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router keeps the existing wires and routes the nets whose wires the ECO
-# stage removed.
+# The ECO stage removed every signal wire, so the router routes the whole
+# partition again on the guides of the ECO's global route (about 70 minutes
+# on twelve threads, as the first route).
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 detailed_route -output_drc $build/eco_route_drc.rpt -droute_end_iter 32 -verbose 1
 puts "eco_route: [drt::detailed_route_num_drvs] violations after detailed routing"
