@@ -412,15 +412,10 @@ place_west $ahb_ports $ahb_start 1
 # ----------------------------------------------------------------------------
 # Each scheduler link leaves on M7 below its own column, row 0's link straight
 # down from its partition and row 1's across the spine and over row 0, where
-# M7 is the top's only layer and no wire can turn. Each pin therefore stands
-# on the usable M7 track (one that the chip has not kept and that carries no
-# supply via stack) nearest to its partition pin, with the pins of a column in
-# the order of their partition pins; where pins crowd, the assignment keeps
-# that order and moves them the least (isotonic regression of the track
-# offsets by pooling adjacent blocks). With the pins spread evenly over the
-# column instead, links turned up to 35 um over row 0, and the global route
-# of run 26 still had 313 overflowing gcells there after 45 congestion
-# iterations.
+# M7 is the top's only layer. The pins of a column keep the order of the
+# partition pins they belong to and are spread evenly over the usable M7
+# tracks above the column's partitions (less an edge margin): tracks that the
+# chip has not kept and that carry no supply via stack.
 set m7         [$tech findLayer M7]
 set m7_size    [list [um [$m7 getWidth]] $pin_depth]
 set m7_blocked [dict create]
@@ -434,54 +429,6 @@ foreach track [lsort -integer [[$block findTrackGrid $m7] getGridX]] {
     }
 }
 set link_margin [dbu 10.0]
-
-# Index of the track in the sorted list nearest to x
-proc nearest_track {tracks x} {
-    set low 0
-    set high [expr {[llength $tracks] - 1}]
-    while {$high - $low > 1} {
-        set middle [expr {($low + $high) / 2}]
-        if {[lindex $tracks $middle] < $x} {
-            set low $middle
-        } else {
-            set high $middle
-        }
-    }
-    if {abs([lindex $tracks $low] - $x) <= abs([lindex $tracks $high] - $x)} {
-        return $low
-    }
-    return $high
-}
-
-# Non-decreasing integer fit of the values, least squares by pooling adjacent
-# blocks that break the order, each block at its rounded mean, within the
-# bounds. Pin i goes to track i + offset, so non-decreasing offsets keep every
-# pin on a track of its own and in order.
-proc monotone_fit {values lower upper} {
-    set blocks {}
-    foreach value $values {
-        lappend blocks [list $value 1]
-        while {[llength $blocks] > 1} {
-            lassign [lindex $blocks end-1] sum_a count_a
-            lassign [lindex $blocks end] sum_b count_b
-            if {double($sum_a) / $count_a <= double($sum_b) / $count_b} {
-                break
-            }
-            set blocks [lreplace $blocks end-1 end [list [expr {$sum_a + $sum_b}] [expr {$count_a + $count_b}]]]
-        }
-    }
-    set fitted {}
-    set previous $lower
-    foreach block $blocks {
-        lassign $block sum count
-        set level [expr {min($upper, max($previous, round(double($sum) / $count)))}]
-        set previous $level
-        for {set i 0} {$i < $count} {incr i} {
-            lappend fitted $level
-        }
-    }
-    return $fitted
-}
 
 for {set column 0} {$column < 3} {incr column} {
     set wanted {}
@@ -509,24 +456,14 @@ for {set column 0} {$column < 3} {incr column} {
     if {[llength $usable] < $count} {
         error "floorplan: column $column has [llength $usable] usable M7 tracks for $count links"
     }
-    set offsets {}
     set index 0
     foreach entry $wanted {
-        lappend offsets [expr {[nearest_track $usable [lindex $entry 1]] - $index}]
-        incr index
-    }
-    set offsets [monotone_fit $offsets 0 [expr {[llength $usable] - $count}]]
-    set index 0
-    set moved 0
-    foreach entry $wanted offset $offsets {
-        set track [lindex $usable [expr {$index + $offset}]]
-        set moved [expr {max($moved, abs($track - [lindex $entry 1]))}]
+        set track [lindex $usable [expr {((2 * $index + 1) * [llength $usable]) / (2 * $count)}]]
         place_pin -pin_name [lindex $entry 0] -layer M7 -location [list [um $track] [expr {$pin_depth / 2}]] \
             -pin_size $m7_size -force_to_die_boundary
         incr index
     }
-    puts [format "floorplan: column %d, %d links on %d usable M7 tracks, at most %.2f um from their partition pins" \
-        $column $count [llength $usable] [um $moved]]
+    puts [format "floorplan: column %d, %d links on %d usable M7 tracks" $column $count [llength $usable]]
 }
 
 set unplaced {}
