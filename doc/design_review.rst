@@ -12,7 +12,8 @@ review of the plan as changed by the first full pass (spine height, clock distri
 staging pool's pending state copy) gave fifteen more (R4-1 to R4-15), and the review of the
 top's response region and link pins four (R5-1 to R5-4). The review of the register on the
 AHB reset and of the repeater taps of the partition clocks gave three (R6-1 to R6-3), and the
-review of the split port channels eight (R7-1 to R7-8). Section
+review of the split port channels eight (R7-1 to R7-8), and the review of the top's south strip
+and the scheduler inputs' minimum delay six (R8-1 to R8-6). Section
 numbers refer to the Horgena-LCU specification unless the interface specification is named.
 
 1 Findings of the first review
@@ -670,3 +671,69 @@ It gave the eight cases below.
        least 425 ps before it; otherwise a request taken there is dropped like the other
        accepted requests, and the mesh stops are reset with the core (interface 6.4).
      - bench run ``resets`` (accesses at the reset edges)
+
+
+9 Findings of the review of the south strip and the scheduler input minimum
+===========================================================================
+
+The plan was changed in two places. A strip of top rows along the south edge, below row 0,
+takes its height from the spine, because the scheduler links cannot turn over row 0 and the
+top's global route overflowed there (8.3). The partition's scheduler inputs get a minimum
+delay of 60 ps, so that the partition no longer places hold buffers on them (8.6). A review of
+the changed plan against the requirements found the strip's capacity for the links' turns
+(about 149 wires at the worst cut against about 280 free M4 and M6 tracks), its rows, the clock
+structure, scan, the chip rules and the top's locked scheduler budget sound. It gave the six
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - R8-1
+     - Run 24 missed setup on a row 1 scheduler input by 124.9 ps, and the hold buffers that
+       the change removes give back about 120 ps, so about -5 ps remains on the plan's figures.
+     - high
+     - Accepted. The top's repair stage with the strip (run 28) meets every scheduler input;
+       its worst paths are the scheduler write data outputs of both rows (-26.1 ps), where the
+       partition's output path takes 278 ps of its 308 ps share with x1 and x2 cells. The
+       partition's share of the output budget is to be cut at its next rebuild. Open.
+     - run 28, top repair stage
+   * - R8-2
+     - The 60 ps count from the partition's mean register arrival and the top's 0 ps from its
+       own, which is 17.5 ps earlier at FF, so the top's path has to give 77.5 ps there.
+     - medium
+     - Accepted. The top repairs hold at SS and FF against the partition's views, which carry
+       the partition's own clock, and its repair stage ends at +7.75 ps of hold (run 28). Flat
+       timing at FF has not been run on these layouts. Open until it is.
+     - run 28, ``make flat-timing`` (not run)
+   * - R8-3
+     - A strip of 30 rows (8.10 um) moves row 1 and the M8 straps 0.54 um south, and the
+       lowest strap comes 0.465 um from the south edge.
+     - medium
+     - Fixed. The strip is 32 rows (8.64 um), one strap pitch, so row 1, the straps and the
+       outline keep their places.
+     - run 29, top floorplan log
+   * - R8-4
+     - The spine of 117.45 um takes 37.5% of its tracks, above the 35% that sized it, and the
+       next legal height with the strip would break the die area goal.
+     - medium
+     - Accepted as open. The global route of the strip runs is the first test (run 28: 3
+       overflowing gcells at the 45th iteration, at the west arm's edge and none in the spine);
+       the top's detailed route, not yet made, is the final one.
+     - runs 28 and 29, global route
+   * - R8-5
+     - The 30-row strip leaves the outline 0.54 um lower, although 8.3 says that it stays.
+     - low
+     - Fixed with R8-3.
+     - run 29, top floorplan log
+   * - R8-6
+     - Sections 6.1, 7.1, 8.3, 8.6 and 8.8 do not all follow the change.
+     - low
+     - Fixed in 6.1, 7.1, 8.3 and 8.8. The row 1 margin in the table of 8.6 awaits the top's
+       timing on its global route.
+     - specification

@@ -34,7 +34,12 @@ Row 1 (``u_chan0`` to ``u_chan2``) is upright, with its pins on its south edge. 
       west edge: fabric, AHB, scan and clocks on M4 and M6
       south edge: scheduler links on M7
 
-The main sizes of run 21 are given below. Row 0 spans y = 0 to 171.99 um, the spine 171.99 to
+Since run 29 a strip of 32 rows (8.64 um) runs along the south edge below row 0, where the
+scheduler links turn towards their south pins and their port buffers stand, and the spine is
+117.45 um (435 rows), so row 0 spans y = 8.64 to 180.63 um and the spine 180.63 to 298.08 um.
+Row 1, the outline and the supply straps are as before. The reason is given in the
+specification, section 8.3. The rest of this document keeps the figures of run 21, which has
+no strip. The main sizes of run 21 are given below. Row 0 spans y = 0 to 171.99 um, the spine 171.99 to
 298.08 um, row 1 298.08 to 470.07 um and the AHB part of the arm 470.07 to 480.87 um.
 
 .. list-table::

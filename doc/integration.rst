@@ -41,7 +41,8 @@ block.
       south edge: scheduler links
 
 The outline has been frozen since the RTL freeze (Horgena-LCU specification, section 8.8).
-Its sizes are given below.
+The spine has since given 8.64 um of its height to a strip of top rows along the south edge
+(section 8.3). The sizes are given below.
 
 .. list-table::
    :header-rows: 1
@@ -62,9 +63,12 @@ Its sizes are given below.
    * - ``lcu_channel``
      - 165.24 x 171.99 um (28,420 um\ :sup:`2`)
      - 10
+   * - Strip of top rows along the south edge, below row 0
+     - 8.64 um (32 rows)
+     - 29
    * - Spine
-     - 126.09 um (467 rows)
-     - 10
+     - 117.45 um (435 rows)
+     - 29
    * - Channels between partitions
      - 10.008 um
      - 16

@@ -920,8 +920,8 @@ ps of setup at the partition's repair (run 21).
 -----------
 
 The outline is an L, notched at the northeast for the quadrant's PHY training controller.
-The south arm holds the partitions in two rows of three, row 0 on the south edge, with a
-horizontal spine of top logic between the rows. The west arm is a strip along the whole west
+The south arm holds the partitions in two rows of three, row 0 above a strip of top rows along
+the south edge (8.3), with a horizontal spine of top logic between the rows. The west arm is a strip along the whole west
 edge that holds the fabric port logic and, above row 1, the AHB block. The notch lies above
 row 1, east of the west arm.
 
@@ -933,6 +933,7 @@ row 1, east of the west arm.
    | fab  | u_chan0  | u_chan1  | u_chan2  |   row 1, R0, pins south
    | port +==========+== spine =+==========+
    | logic| u_chan3  | u_chan4  | u_chan5  |   row 0, MX, pins north
+   |      +-------- south strip -----------+
    +------+----------+----------+----------+
      west: fabric, AHB, clocks     south: scheduler links
 
@@ -962,6 +963,9 @@ other dimensions are estimates derived in 8.3 and set by the first global route.
    * - Plain channels between partitions
      - 10 um
      - limit 12 um
+   * - South strip below row 0
+     - 8.64 um (32 rows)
+     - one M8 strap pitch, taken from the spine, 8.3
    * - Outline
      - from the partition
      - sum of the above
@@ -1105,8 +1109,8 @@ which are its supply pins. The grid of each level is built as below.
    * - ``lcu_top``
      - M1, M2, M5, M6
      - as the partition
-     - the same lower grid in the spine, the channels and the west arm, M6 on the pin pattern of
-       row 1, kept 1.89 um from the partitions
+     - the same lower grid in the spine, the south strip, the channels and the west arm, M6 on
+       the pin pattern of row 1, kept 1.89 um from the partitions
    * - ``lcu_top``
      - M8
      - 1.5 um, 8.64 um
@@ -1118,9 +1122,10 @@ which are its supply pins. The grid of each level is built as below.
      - straps over the whole outline, carrying the feed points
 
 Row 0 is mirrored, so its pins lie where those of row 1 lie only if the spine height plus twice
-the offset of the lowest pin is a whole number of pitches. With the 126.09 um spine (8.3) this
-is 126.09 + 2 x 1.755 = 129.6 um, 15 pitches, for both nets, because VDD and VSS are half a
-pitch apart. Each M8 strap then covers one pin of its net in both rows. An M8 strap is at most
+the offset of the lowest pin is a whole number of pitches. With the 117.45 um spine (8.3) this
+is 117.45 + 2 x 1.755 = 120.96 um, 14 pitches, for both nets, because VDD and VSS are half a
+pitch apart. The south strip is one pitch high, so the straps keep their places and the lowest
+one stays 1.005 um from the south edge. Each M8 strap then covers one pin of its net in both rows. An M8 strap is at most
 1.5 um wide, so that the one over row 1's last pin keeps the layer's 1 um spacing from the
 notch.
 
@@ -1497,7 +1502,25 @@ The top's floorplan script makes the same count from the ports. Along the spine,
 M6 give 27.8 + 20.8 + 15.6 = 64 tracks a micrometre. At 55% use that is 35 wires a
 micrometre, so about 2,800 wires need about 80 um. M2 is shared with the
 cells' pin access in the spine, so the first global route of the top sets the final height.
-That route overflowed at 78 um, and the spine is now 126.09 um (8.8).
+That route overflowed at 78 um, and the spine was set at 126.09 um (8.8).
+
+The scheduler links of both rows leave the top on its south edge and cross row 0 on M7, the
+only layer that the top has over a partition, and M7 runs north-south, so a link cannot turn
+over row 0. The south pins of a column are spread over the column's width, 145 um, while the
+partition pins that they serve lie within 87 um, so most links turn by up to 35 um. The
+global router placed those turns near the south pins, over row 0, and its overflow stayed
+there: 313 gcells after 45 congestion iterations (run 26). Pins on the tracks nearest their
+partition pins put two links on every partition pin's column of gcells, more than its M7
+tracks, and the router turned them over row 0 again (10,041 gcells at the 15th iteration, run
+27). A strip of top rows therefore runs along the south edge, below row 0. It gives the turns
+M2 to M6 next to the pins and gives the links' port buffers rows beside them. At the worst cut
+of a column, 618 links turned by up to 35 um over 145 um cross it, about 149 wires, against
+about 280 free M4 and M6 tracks in 8.64 um. The strip is 32 rows (8.64 um), one pitch of the
+top's M8 straps, and the spine gives up the same height, so row 1, the straps and the outline
+stay where they were. The spine is then 117.45 um (435 rows), and the 2,827 wires take 37.5%
+of its M2, M4 and M6 tracks against the 35% that set it (8.8). With a 30-row strip the global
+route's overflow fell to 404 gcells at the 5th iteration and 3 at the 45th (run 28); the
+32-row strip is run 29.
 
 8.4 Credit loops
 ----------------
@@ -1731,7 +1754,7 @@ first global route (see below), the west arm and the AHB block.
    * - Top width: arm 30 um, three partitions, two 10 um channels
      - 545.78 um
      -
-   * - Top height: two partition rows, spine 126.09 um, AHB block 10.8 um
+   * - Top height: south strip 8.64 um, two partition rows, spine 117.45 um, AHB block 10.8 um
      - 480.87 um
      -
    * - Top outline, less the notch of 515.78 x 10.80 um
@@ -1743,4 +1766,7 @@ count of the through wires at 55% use. The spine's own cells add 72% to the leng
 wires, so the through wires are now given 35% of the M2, M4 and M6 tracks, which sets the spine
 at 125.7 um for the 2,827 wires of 8.3 (top floorplan log). The spine is then rounded up to a
 whole number of rows that keeps each M8 supply strap over a partition pin of its net in both
-rows, which gives 126.09 um.
+rows, which gave 126.09 um. The south strip of 8.3 takes 32 rows of it (8.64 um), which
+leaves the spine at 117.45 um with the same alignment and the outline unchanged. The spine is
+then below its sizing rule (37.5% of the tracks), and its detailed route, not yet made, is the
+test of that height (R8-4).

@@ -80,6 +80,15 @@ set spine_use 0.35
 set spine_min [expr {$spine_wires / ($tracks_per_um * $spine_use)}]
 set spine_rows_frozen 467
 
+# The scheduler links cross row 0 on M7 alone, with no layer to turn on, so
+# the global router, which turns them near their south pins, overflowed there
+# (run 26: 313 gcells after 45 congestion iterations, nearly all over row 0
+# within 60 um of the south edge). A strip of rows along the south edge, taken
+# from the spine's height so that the outline stays, gives those turns the
+# horizontal layers and gives the links' port buffers rows beside their pins.
+# Its 32 rows are one M8 strap pitch, so row 1 and the straps keep their places.
+set south_rows 32
+
 # ----------------------------------------------------------------------------
 # Partition supply pattern
 # ----------------------------------------------------------------------------
@@ -132,7 +141,7 @@ set row_height [[[$db findMaster $tie_low] getSite] getHeight]
 # equal ones the tallest spine.
 set best {}
 for {set step 0} {$step * $row_height < $supply_pitch} {incr step} {
-    set spine [expr {($spine_rows_frozen - $step) * $row_height}]
+    set spine [expr {($spine_rows_frozen - $south_rows - $step) * $row_height}]
     set power_shift  [wrapped [expr {-$spine - 2 * $power_offset}] $supply_pitch]
     set ground_shift [wrapped [expr {$power_shift - 2 * $ground_step}] $supply_pitch]
     set misfit [expr {max(abs($power_shift), abs($ground_shift))}]
@@ -194,8 +203,8 @@ set ahb_pitch  [expr {2 * [um [[$tech findLayer M4] getPitchY]]}]
 set ahb_height [expr {max($ahb_area / 0.5 / $arm_width, $ahb_pins * $ahb_pitch + 2.0)}]
 set ahb_height [expr {ceil([dbu $ahb_height] / double($row_height)) * [um $row_height]}]
 
-set row0_y    0.0
-set row1_y    [expr {$part_height + $spine_height}]
+set row0_y    [um [expr {$south_rows * $row_height}]]
+set row1_y    [expr {$row0_y + $part_height + $spine_height}]
 set notch_y   [expr {$row1_y + $part_height}]
 set die_top   [expr {$notch_y + $ahb_height}]
 set column_x  {}
@@ -269,7 +278,7 @@ repair_tie_fanout -separation 2 [get_lib_pins */$tie_high/H]
 # freely, they follow their nets (run 20). Only the port logic, which faces the
 # pins, and the AHB block keep regions.
 set owners [dict create]
-set spine_y [expr {$part_height}]
+set spine_y [expr {$row0_y + $part_height}]
 set spine_mid_y [expr {$spine_y + $spine_height / 2}]
 
 proc make_region {name cells x1 y1 x2 y2} {

@@ -50,7 +50,7 @@ set spine_top    [$bounds yMax]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
-        if {[$box yMin] == [$bounds yMin]} {
+        if {2 * [$box yMax] < [$bounds yMin] + [$bounds yMax]} {
             set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
         } else {
             set spine_top [expr {min($spine_top, [$box yMin])}]
