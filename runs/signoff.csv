@@ -1,26 +1,32 @@
 name,figure,value
-lcu_channel,bench_beats_per_cycle,0.649
-lcu_channel,bench_cycles,10151
-lcu_channel,bench_merge_write_beats_per_cycle,0.924
-lcu_channel,bench_mixed_beats_per_cycle,0.649
-lcu_channel,bench_mixed_data_beats_per_cycle,0.52
-lcu_channel,bench_read_beats_per_cycle,0.772
+lcu_channel,bench_beats_per_cycle,0.792
+lcu_channel,bench_cycles,19592
+lcu_channel,bench_held_read_wait_cycles,48
+lcu_channel,bench_merge_write_beats_per_cycle,0.912
+lcu_channel,bench_mixed_beats_per_cycle,0.792
+lcu_channel,bench_mixed_compressible_beats_per_cycle,0.72
+lcu_channel,bench_mixed_data_beats_per_cycle,0.792
+lcu_channel,bench_mixed_plain_beats_per_cycle,1
+lcu_channel,bench_mixed_read_beats_per_cycle,0.792
+lcu_channel,bench_mixed_write_beats_per_cycle,0.996
+lcu_channel,bench_read_beats_per_cycle,0.808
 lcu_channel,bench_read_latency_cycles,9
+lcu_channel,bench_staged_read_beats_per_cycle,0.332
 lcu_channel,bench_write_beats_per_cycle,1
 lcu_channel,bench_write_compressed_share,1
-lcu_channel,cell_area_um2,14387
-lcu_channel,core_area_um2,27695.9
+lcu_channel,cell_area_um2,14950.2
+lcu_channel,core_area_um2,28104.4
 lcu_channel,die_area_um2,28419.6
-lcu_channel,excepted_endpoints,8
-lcu_channel,exceptions,6
-lcu_channel,hold_slack_ns,0.001125
+lcu_channel,excepted_endpoints,28
+lcu_channel,exceptions,7
+lcu_channel,hold_slack_ns,0.001756
 lcu_channel,max_delays_ns,0.938
 lcu_channel,period_ns,0.938
-lcu_channel,power_mw,35.1223
-lcu_channel,setup_slack_ns,-0.019199
-lcu_channel,synth_cells,81949
-lcu_channel,timed_endpoints,76300
-lcu_channel,wire_length_um,723160
+lcu_channel,power_mw,36.6071
+lcu_channel,setup_slack_ns,0.005639
+lcu_channel,synth_cells,81746
+lcu_channel,timed_endpoints,77676
+lcu_channel,wire_length_um,763038
 lcu_top,bench_beats_per_cycle,0.649
 lcu_top,bench_cycles,10151
 lcu_top,bench_merge_write_beats_per_cycle,0.924
