@@ -11,39 +11,6 @@ load_stage [expr {$level eq "lcu_channel" ? "eco_route" : "route"}]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Flavour swap on slew misses
-# ----------------------------------------------------------------------------
-# A pin left over the slew limit after the route has its driver moved to the
-# fastest flavour of the same cell, which keeps the footprint and the pins,
-# so that no wire changes. Run 26's ECO route left four clock gate SE pins on
-# the scan enable's tree at 320.3 to 320.9 ps against 320 ps.
-read_extracted_parasitics $build/final_before.spef
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
-set drivers [dict create]
-foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
-        continue
-    }
-    set pin [get_pins $pin_name]
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-}
-set swapped 0
-foreach name [dict keys $drivers] {
-    set inst [[ord::get_db_block] findInst $name]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} {
-        $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
-        incr swapped
-        puts "final: $name from $master to ${stem}SL"
-    }
-}
-puts "final: [dict size $drivers] drivers of slew misses, $swapped moved to the fastest flavour"
-
-# ----------------------------------------------------------------------------
 # Fill and supplies
 # ----------------------------------------------------------------------------
 set fillers {}

@@ -56,6 +56,18 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 24     lcu_top      groute it25  -         -          -         914       -        256,878 die  24_top_global_route_layers.rst
 25     lcu_channel  groute       +1.8      0          +4.5      0         -        -            24_top_global_route_layers.rst
 25     lcu_channel  route        -9.3      -0.014     +3.7      -         0        -            24_top_global_route_layers.rst
+26     lcu_channel  repair       +7.0      0          +7.4      -         -        17,966       26_partition_eco_top_south_strip.rst
+26     lcu_channel  groute       +4.0      0          +1.4      0         -        -            26_partition_eco_top_south_strip.rst
+26     lcu_channel  eco route    +5.9      0          +1.5      -         0        17,996       26_partition_eco_top_south_strip.rst
+26     lcu_channel  sign-off     +5.6      0          +1.8      0         0        28,420 die   26_partition_eco_top_south_strip.rst
+26     lcu_top      repair       -35.7     -2.89      +7.9      -         -        256,878 die  26_partition_eco_top_south_strip.rst
+26     lcu_top      groute it45  -         -          -         313 g     -        256,878 die  26_partition_eco_top_south_strip.rst
+27     lcu_top      repair       -78.2     -4.60      +7.1      -         -        256,878 die  26_partition_eco_top_south_strip.rst
+27     lcu_top      groute it15  -         -          -         10,041 g  -        256,878 die  26_partition_eco_top_south_strip.rst
+28     lcu_top      repair       -26.1     -0.26      +7.8      -         -        256,583 die  26_partition_eco_top_south_strip.rst
+28     lcu_top      groute       -1,142    -8.50      -12.5     3 g       -        256,583 die  26_partition_eco_top_south_strip.rst
+29     lcu_top      repair       -32.6     -0.18      +7.8      -         -        256,878 die  26_partition_eco_top_south_strip.rst
+29     lcu_top      groute       -1,459    -10.53     -11.9     3 g       -        256,878 die  26_partition_eco_top_south_strip.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -71,3 +83,8 @@ the top, drawn by ``flow/congestion_map.py``.
 Run 24's top groute row is the router's congestion report at its 25th iteration, since the
 run was lost with its machine before it ended; run 25's route row is the ECO stage's
 extraction of the routed partition before its edits.
+In runs 26 to 29 the top's overflow is the number of gcells in the router's congestion report
+(marked g). Run 26's top global route was stopped at its 45th congestion iteration and run
+27's at its 15th. Run 26's partition eco route row is the extraction of the ECO stage's
+detailed route. The groute rows of runs 28 and 29 are timed on the global routes before the
+stage's repair.

@@ -23,18 +23,27 @@ rose from 0.649 to 0.792 beats a cycle against the goal of 0.95: plain lines mov
 cycle each way, and what holds compressed pairs is the odd slot replays on the scheduler link
 when the scheduler returns an odd slot before its even one.
 
-Both levels were built again on this RTL in run 21, with the balanced clock structure of run
-22, the new power grid and the top floorplan of run 20. The partition reached its global route
-with -1.3 ps of setup on one endpoint, +3.2 ps of hold and no overflow, and its detailed route
-ended with no violation after seven passes (1 h 26 min on 11 threads, 33.2 GB). Extracted, it
-misses setup by 15.4 ps on three tracker endpoints and meets hold by 2.6 ps at SS and FF;
-the sign-off command on it (run 21, without the ECO stage) ends `SIGNOFF FAIL` with 24
-checks passed, size failed by 4 cells over its ceiling, and setup (-15.4 ps), clock pin slew
-(68.7 ps at TT) and slew on the scan enable open; routing, DRC, LVS, gatesim, IR and power pass. The top reached its global route: its first pass leaves 462,153 of overflow
-(612,052 in run 16), thinly over row 0, where both rows' scheduler links share M7, and at the
-south edge and the mouth of the spine; the router's own iterations reached 30 of 50 in
-85 minutes and were stopped, so the top was not routed in detail. Runs 24 and 25 (commits 3871311 and a4f1d3e, `runs/24_top_global_route_layers.rst`) brought the partition to 77,934 logic cells, under its ceiling, and routed it clean again; its ECO stage's route stopped with a router fault, so it has no final stage or sign-off run on this netlist. The top's global route, with M8 given to the router at no capacity so that the partitions' M6 obstructions no longer close M7, fell to 914 of overflow at the router's 25th congestion iteration before that run was lost with its machine. The top has not been judged by the sign-off command on the current RTL, so its sign-off
-figures below are those of run 16, whose layout carries the RTL before these changes. Each figure names its run (`runs/index.rst`).
+The partition was rebuilt from committed files in run 26 (commits b1a0738 to 2882c84,
+`runs/26_partition_eco_top_south_strip.rst`): routed with no violation, repaired on the routed
+database by its ECO stage and routed again whole, since the router could not route the ECO's
+nets alone. The sign-off command on it ends `SIGNOFF FAIL` only on four scan enable pins over
+the slew limit by under 1 ps at FF and on pending rows that had become stale: setup +5.6 ps,
+hold +1.8 ps, 77,934 cells under the ceiling of 78,000, clock pin slew 47.1 ps at TT, IR drop
+0.76%, and routing, DRC, LVS, gatesim, equivalence and the rest pass.
+A driver swap that cleared the four pins in the flow broke the GDS (its extraction dropped the
+router's patches) and was taken out, so the partition is not signed off.
+
+The top is not routed. Its global route overflowed over row 0 because the scheduler links cross
+a partition on M7 alone and cannot turn there. A strip of top rows along the south edge, taken
+from the spine, gives them room to turn beside their pins: run 26 without it left 313
+overflowing gcells at the router's 45th iteration, and run 28 with it ended with 3, at the west
+edge of column 0. Run 29 (commit 52953e1) uses the strip of 32 rows that the review of the
+change asked for; its global route ends with a total overflow of 3. Timed on those routes,
+before the stage's repair, the top misses setup by 1,459 ps (TNS -10.5 ns), against 108 ps after
+the router's first pass alone, so the congestion iterations lengthen some nets far more than
+they gain, and the top's detailed route has not been started. The top has not been judged by the sign-off command on the current
+RTL, so its sign-off figures below are those of run 16, whose layout carries the RTL before
+these changes. Each figure names its run (`runs/index.rst`).
 
 
 ## Targets and results
@@ -45,13 +54,13 @@ names the run of each. Bench, coverage and mutant figures come from
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 85,228 after synthesis; 78,004 in the sign-off size check, buffers and ties aside, 4 over its 78,000 (specification 8.2 gives the cells by unit) | 21 | open |
+| Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,746 after synthesis; 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 26 | met (ceiling) |
 | Top cells | 15,000 estimate (ceiling 30,000) | 37,073 after synthesis | 21 | estimate missed, ceiling to be judged by the size check |
-| Setup, partition, SS with OCV | 0 ps | -15.4 ps on 3 of 38,451 endpoints after routing, TNS -27 ps (sign-off, run 21, without the ECO stage) | 21 | open |
-| Hold, partition | 0 ps | +2.1 ps, met at SS, TT and FF after routing (sign-off) | 21 | met |
-| Partition routing, LVS, DRC | clean | no router violation after seven passes; routing, DRC and LVS pass in sign-off | 21 | met |
-| Setup, top, SS with OCV | 0 ps | -246.5 ps at the repair stage on the row 1 scheduler inputs, before their budget was split again (run 21); sign-off on the previous RTL: -681 ps at the response merge (run 16) | 21, 16 | open |
-| Top routing, LVS, DRC | clean | global route: 914 of overflow at the 25th congestion iteration, run not ended (run 24; 462,153 after run 21's first pass); two router passes on the previous RTL left 213,324 violations (run 16) | 24, 21, 16 | open |
+| Setup, partition, SS with OCV | 0 ps | +5.6 ps after the ECO stage and its route (sign-off) | 26 | met |
+| Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 26 | met |
+| Partition routing, LVS, DRC | clean | no router violation; routing, DRC and LVS pass in sign-off | 26 | met |
+| Setup, top, SS with OCV | 0 ps | -32.6 ps at the repair stage with placement parasitics, on the scheduler write data outputs (run 29); sign-off on the previous RTL: -681 ps at the response merge (run 16) | 29, 16 | open |
+| Top routing, LVS, DRC | clean | global route: 3 overflowing gcells, total overflow 8, with a 30-row south strip (run 28); with a 32-row strip 3 gcells, total overflow 3, and setup -1,459 ps on those routes (run 29); two router passes on the previous RTL left 213,324 violations (run 16) | 28, 29, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
@@ -63,27 +72,27 @@ names the run of each. Bench, coverage and mutant figures come from
 | Flat timing, both levels | 0 ps | on the previous layouts: setup -681 ps at SS, hold -15.8 ps at FF (`make flat-timing`) | 16 | open |
 | Scan chains | one clock each, at most 1,000 flops | partition 20 of 916 or 917 flops (run 21), the routed partition's chains flushed (run 15), all 141 chains of the routed top flushed (run 16) | 21, 15, 16 | met |
 | Control outputs after reset | no unknown value | 28 outputs known from the second reset edge (`make four-state`) | CI | met |
-| Static IR drop | 1% partition, 2% top, 3% in all | sign-off on the previous layouts: partition 0.31% (run 15), top 53.8% on VDD (run 16); with the new grid the flow's own analysis estimates 0.86% for the partition and 1.88% at the top (placed, not routed, M8 and M9 resistance assumed) | 15, 16 | open until signed off |
+| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.76% (sign-off, run 26); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 26, 16 | partition met, top and sum open |
 | Chip-rule count | zero | 816 trunk shapes in the routed partition (run 15), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 15, 16 | open |
 | Die area | at most 28,420 um2 (partition) and 262,450 um2 (top bounding box) | 28,420 um2 and 262,450 um2 (256,878 um2 of L) | 21 | met |
 
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), with the four port channels; the design
-review table with seven reviews and the model check, and both Murphi models run again on the
+review table with eight reviews and the model check, and both Murphi models run again on the
 split channels (`make model`); the whole RTL at full size; the self-checking testbench with
 twelve runs, including same-cycle reads and writes of one line and one pair, a read held
 under a stream of writes to its pair, and read data held at the port for 600 cycles;
 constraints by level and mode; the make-driven flow of both levels to GDS; the hand-off views
 of both levels with their rule report and read-back (`make handoff`, `make handoff-check`, run
-19, on the layouts of runs 15 and 16); the partition to its global route with no overflow on
-the current RTL (run 21); the project's own checks and CI.
+19, on the layouts of runs 15 and 16); the partition on the current RTL routed, repaired by its ECO stage and
+routed again, with setup, hold, size, clocks, IR, routing, DRC and LVS passing in sign-off
+(run 26); the project's own checks and CI.
 
 Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
-heads and the tail's early decision; compressed pairs are held by odd slot replays); both
-levels' sign-off on the current RTL; the partition's ECO and final stages on run 21; the top's
-global route overflow (M7 over row 0, the south edge pin bands, the mouth of the spine) and
-everything after it; flat clock insertion and skew, which the top's own tree spreads over 135
+heads and the tail's early decision; compressed pairs are held by odd slot replays); the
+partition's sign-off verdict (four scan enable pins over the slew limit by under 1 ps at FF); the top's global route to no overflow with
+setup near the period, then its detailed route, ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; eleven
 surviving mutants, ten of them with a reason why the ports cannot see them (run 23); and the review findings that are not fixed
 (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
@@ -98,7 +107,7 @@ which judges every level.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage through `signoff`, the flow of `lcu_channel` through placement and scan, early sign-off of both levels, the floorplan and scan check, the four-state reset simulation, the scan shift simulation and the target and chip-rule checks on the stitched partition, and the failing case of each |
-| `make LEVEL-STAGE` | one stage of a level and all before it, for example `make lcu_channel-route` (stages synth, floorplan, pdn, place, scan, cts, repair, groute, route, final, and for the partition eco, its repair on the routed database and the new route of the nets it touched) |
+| `make LEVEL-STAGE` | one stage of a level and all before it, for example `make lcu_channel-route` (stages synth, floorplan, pdn, place, scan, cts, repair, groute, route, final, and for the partition eco, its repair on the routed database and a whole new detailed route on the kept guides) |
 | `make units`, `make LEVEL-units` | cells, flops and cell area by unit from a hierarchical synthesis with the flow's settings, in `build/LEVEL/units.txt`, and the largest registers in `build/LEVEL/units_registers.txt`, and fails when a listed unit is missing |
 | `make abstract` | the partition's LEF, and its timing views at SS, TT and FF from the routed partition |
 | `make signoff` | both levels to GDS, the sign-off command on each with `--record`, then scan shift, targets, chip rules, flat timing and the IR sum; hours |
