@@ -89,9 +89,14 @@ $(KIT)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 # ----------------------------------------------------------------------------
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 
+# A level's synthesis reads the sources that its design file lists, so only
+# those enter its stamp: a change to the top's own units leaves the partition
+# as it is.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
 define level_rules
 build/$(1)/synth.stamp: FORCE
-	$$(call stamp,flow/synth.tcl flow/kit.tcl flow/scan_map.v $(DESIGN_$(1)) $$(wildcard rtl/*.sv),$(PARAMS) $(BLACKBOXES_$(1)))
+	$$(call stamp,flow/synth.tcl flow/kit.tcl flow/scan_map.v $(DESIGN_$(1)) $$(call design_files,$(DESIGN_$(1))),$(PARAMS) $(BLACKBOXES_$(1)))
 
 build/$(1)/synth.v: build/$(1)/synth.stamp | $(KIT_FILES)
 	LEVEL=$(1) BUILD=build/$(1) DESIGN=$(DESIGN_$(1)) BLACKBOXES="$(BLACKBOXES_$(1))" PARAMS="$(PARAMS)" \

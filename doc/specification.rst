@@ -623,7 +623,9 @@ top gives or spends on that link.
    * - Write buffer
      - one line
      - loaded in one cycle, sent as four ``wreq`` beats, and loaded again in the cycle of its
-       last beat, so writes leave back to back
+       last beat, so writes leave back to back. The beat on the link comes from a 128-bit beat
+       register, loaded with beat 0 by the load and with the next beat by each send, and the
+       line register keeps beats 1 to 3
    * - Read buffer
      - one request
      - sent on ``rreq`` in one cycle, and loaded again in the cycle it is sent
@@ -633,7 +635,9 @@ top gives or spends on that link.
    * - Back line
      - 512 bits and header
      - takes a line that arrives while the head is in use, and moves to the head in the cycle
-       after the head is taken
+       after the head is taken. In both lines the quarter that the line expects next is loaded
+       in every cycle, with or without a beat, so that its load enable depends only on the
+       buffer's own state; a line is offered only when its last beat is in
    * - Completion entries
      - four
      - FIFO towards the port's completion register
@@ -670,8 +674,9 @@ committed configuration returns to its reset values, only while both resets are 
 through a two-stage synchronizer, so a reset that begins within two ``hclk`` cycles after the
 other domain's reset ends still counts as overlapping it. ``ahb_hresetn`` first passes a
 register on ``hclk``, because the bus delivers it late in the ``hclk`` cycle, as AHB input data, and a port cannot
-reach a ``clk`` synchronizer within the crossing bound (5). ``WINDOW`` takes effect when the
-transfer arrives. The markers and the compression enable are taken into use only when a core reset ends,
+reach a ``clk`` synchronizer within the crossing bound (5). ``WINDOW`` takes effect one cycle
+after the transfer arrives, from the copy of the configuration that each column of partitions
+has beside it (6.1). The markers and the compression enable are taken into use only when a core reset ends,
 because changing them under traffic would misread every stored pair. A marker write of all
 zeros or all ones gets an error response, which keeps markers out of zero-filled and erased
 data.
@@ -978,6 +983,15 @@ times the wire length (run 20). The port logic keeps a region in the west arm be
 and the AHB block one above row 1. The clock enters on the west edge at the spine, and its
 trunk runs along the spine's centre line to a clock pin at the middle of each partition's pin
 edge. All six pins are fed through the same wire length and buffer count (5.1).
+
+A link buffer stands nearer its port's registers than its partition, since its line input is
+four times as wide as its beat output, so the link wires run up to about 340 um along the
+spine (run 33: ``u_chan5``'s write buffer at the spine's west end). Every link therefore
+starts at a register on the side that sends: the partition's outputs are registered, and the
+top's beat register (section 4, write buffer) drives the write data. Where a partition's valid or credit pulse
+ends in top logic, the logic forms its outcomes ahead from its own registers and the pulse
+only selects among them, and the read data quarters are loaded without the valid in their
+enable.
 
 6.2 Partition
 -------------

@@ -56,6 +56,12 @@ foreach module [tee -q -s result.string select -list-mod *] {
     }
 }
 
+# Register copies that stand beside distant loads (names ending in _copy)
+# would be merged with each other as equal flops, so their flops are kept.
+yosys proc
+setattr -set keep 1 */w:*_copy %ci1:+\$dff\[Q\] */t:\$dff %i
+puts "synth: [llength [tee -q -s result.string select -list */w:*_copy %ci1:+\$dff\[Q\] */t:\$dff %i]] register copies kept"
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -28,12 +28,13 @@ module lcu_cpl_buffer (
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [2:0] count;
-  logic [2:0] count_kept;
-  logic [2:0] count_left;
+  logic [2:0] count_up;
+  logic [2:0] count_down;
 
-  // The fabric's take comes late, so it only selects
-  assign count_kept = count + 3'(cpl_valid);
-  assign count_left = count_kept - 3'd1;
+  // The fabric's take and the partition's valid both come late, so the
+  // count's outcomes are formed ahead and the two only select.
+  assign count_up   = count + 3'd1;
+  assign count_down = count - 3'd1;
 
   always_ff @(posedge clk) begin
     if (cpl_valid) begin
@@ -49,7 +50,11 @@ module lcu_cpl_buffer (
     end else begin
       write_pointer <= write_pointer + 2'(cpl_valid);
       read_pointer  <= read_pointer + 2'(head_take);
-      count         <= head_take ? count_left : count_kept;
+      case ({cpl_valid, head_take})
+        2'b10:   count <= count_up;
+        2'b01:   count <= count_down;
+        default: count <= count;
+      endcase
     end
   end
 

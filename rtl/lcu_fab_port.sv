@@ -96,14 +96,14 @@ module lcu_fab_port (
   logic         write_accept;
   logic         write_drain;
   logic         write_held_next;
-  logic [1:0]   write_chan_next;
   logic         write_target_ready;
-  logic         write_target_ready_next;
   logic         write_ready_state;
 
   logic [2:0]   write_load;
   logic [2:0]   write_buffer_ready;
-  logic [2:0]   write_buffer_ready_next;
+  logic [2:0]   write_buffer_ready_base;
+  logic [2:0]   write_buffer_ready_credit;
+  logic [3:0]   write_ready_if;
   logic [2:0]   write_announced;
 
   logic         error_cpl_valid;
@@ -133,10 +133,15 @@ module lcu_fab_port (
   // Ready is a register, so it is raised only when the request taken in this
   // cycle is known to leave the register in the next one. The error entry is
   // judged without its pending take to keep the completion ready input short.
-  assign write_held_next         = write_accept || (write_held && !write_drain);
-  assign write_chan_next         = write_accept ? fab_req_chan : write_chan;
-  assign write_target_ready_next = (write_chan_next == 2'd3) ? !(error_cpl_valid || error_cpl_load) :
-                                                               write_buffer_ready_next[write_chan_next];
+  // The target's readiness in the next cycle is formed for each channel, with
+  // the partition's credit pulse joined last, and the fabric's valid and
+  // channel, which arrive late, select at the end.
+  assign write_held_next = write_accept || (write_held && !write_drain);
+
+  for (genvar i = 0; i < 3; i++) begin : g_write_ready_if
+    assign write_ready_if[i] = write_buffer_ready_base[i] || (wreq_credit[i] && write_buffer_ready_credit[i]);
+  end
+  assign write_ready_if[3] = !(error_cpl_valid || error_cpl_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,7 +149,9 @@ module lcu_fab_port (
       write_ready_state <= 1'b0;
     end else begin
       write_held        <= write_held_next;
-      write_ready_state <= (&write_announced) && (!write_held_next || write_target_ready_next);
+      write_ready_state <= (&write_announced) &&
+                           (write_accept ? write_ready_if[fab_req_chan] :
+                                           (!(write_held && !write_drain) || write_ready_if[write_chan]));
     end
   end
 
@@ -164,14 +171,13 @@ module lcu_fab_port (
   logic         read_accept;
   logic         read_drain;
   logic         read_held_next;
-  logic [1:0]   read_chan_next;
   logic         read_target_ready;
-  logic         read_target_ready_next;
   logic         read_ready_state;
 
   logic [2:0]   read_load;
   logic [2:0]   read_buffer_ready;
-  logic [2:0]   read_buffer_ready_next;
+  logic [2:0]   read_buffer_ready_base;
+  logic [3:0]   read_ready_if;
   logic [2:0]   read_announced;
 
   logic         error_rsp_valid;
@@ -197,10 +203,12 @@ module lcu_fab_port (
     assign read_load[i] = read_drain && (read_chan == i);
   end
 
-  assign read_held_next         = read_accept || (read_held && !read_drain);
-  assign read_chan_next         = read_accept ? fab_rd_chan : read_chan;
-  assign read_target_ready_next = (read_chan_next == 2'd3) ? !(error_rsp_valid || error_rsp_load) :
-                                                             read_buffer_ready_next[read_chan_next];
+  assign read_held_next = read_accept || (read_held && !read_drain);
+
+  for (genvar i = 0; i < 3; i++) begin : g_read_ready_if
+    assign read_ready_if[i] = read_buffer_ready_base[i] || rreq_credit[i];
+  end
+  assign read_ready_if[3] = !(error_rsp_valid || error_rsp_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,7 +216,9 @@ module lcu_fab_port (
       read_ready_state <= 1'b0;
     end else begin
       read_held        <= read_held_next;
-      read_ready_state <= (&read_announced) && (!read_held_next || read_target_ready_next);
+      read_ready_state <= (&read_announced) &&
+                          (read_accept ? read_ready_if[fab_rd_chan] :
+                                         (!(read_held && !read_drain) || read_ready_if[read_chan]));
     end
   end
 
@@ -241,7 +251,8 @@ module lcu_fab_port (
       .load_id         (write_id),
       .load_data       (write_data),
       .load_ready      (write_buffer_ready[i]),
-      .load_ready_next (write_buffer_ready_next[i]),
+      .load_ready_base (write_buffer_ready_base[i]),
+      .load_ready_credit (write_buffer_ready_credit[i]),
       .announced       (write_announced[i]),
       .wreq_valid      (wreq_valid[i]),
       .wreq_addr       (wreq_addr[i]),
@@ -258,7 +269,7 @@ module lcu_fab_port (
       .load_addr       (read_addr),
       .load_id         (read_id),
       .load_ready      (read_buffer_ready[i]),
-      .load_ready_next (read_buffer_ready_next[i]),
+      .load_ready_base (read_buffer_ready_base[i]),
       .announced       (read_announced[i]),
       .rreq_valid      (rreq_valid[i]),
       .rreq_addr       (rreq_addr[i]),

@@ -11,7 +11,7 @@ module lcu_rd_buffer (
   input  logic [39:6]  load_addr,
   input  logic [7:0]   load_id,
   output logic         load_ready,
-  output logic         load_ready_next,
+  output logic         load_ready_base,
   output logic         announced,
 
   output logic         rreq_valid,
@@ -31,7 +31,9 @@ module lcu_rd_buffer (
 
   logic         send;
   logic         full_next;
-  logic [5:0]   credit_next;
+  logic [5:0]   credit_up;
+  logic [5:0]   credit_down;
+  logic         nonzero_down;
 
   // ==========================================================================
   // Request sending
@@ -48,21 +50,15 @@ module lcu_rd_buffer (
   // ==========================================================================
   assign full_next = load_valid || (full && !send);
 
-  always_comb begin
-    credit_next = credit;
+  // The credit pulse comes from the partition late in the cycle, so both
+  // outcomes are formed ahead from registers and the pulse only selects.
+  assign credit_up    = (send || credit == 6'd63) ? credit : credit + 6'd1;
+  assign credit_down  = send ? credit - 6'd1 : credit;
+  assign nonzero_down = send ? credit != 6'd1 : credit_nonzero;
 
-    if (rreq_credit && !send) begin
-      if (credit != 6'd63) begin
-        credit_next = credit + 6'd1;
-      end
-    end else if (!rreq_credit && send) begin
-      credit_next = credit - 6'd1;
-    end
-  end
-
-  // Free in the next cycle, so the port can raise its registered ready early.
-  // The credit pulse arrives late from the partition and only joins at the end.
-  assign load_ready_next = !full_next || rreq_credit || (send ? credit != 6'd1 : credit_nonzero);
+  // Free in the next cycle without a credit pulse; a pulse that arrives now
+  // frees it as well, which the port joins at the end.
+  assign load_ready_base = !full_next || nonzero_down;
 
   // ==========================================================================
   // Registers
@@ -75,8 +71,8 @@ module lcu_rd_buffer (
       announced      <= 1'b0;
     end else begin
       full           <= full_next;
-      credit         <= credit_next;
-      credit_nonzero <= credit_next != 6'd0;
+      credit         <= rreq_credit ? credit_up : credit_down;
+      credit_nonzero <= rreq_credit || nonzero_down;
       if (rreq_credit) begin
         announced <= 1'b1;
       end

@@ -12,7 +12,8 @@ module lcu_req_buffer (
   input  logic [7:0]   load_id,
   input  logic [511:0] load_data,
   output logic         load_ready,
-  output logic         load_ready_next,
+  output logic         load_ready_base,
+  output logic         load_ready_credit,
   output logic         announced,
 
   output logic         wreq_valid,
@@ -29,7 +30,8 @@ module lcu_req_buffer (
   logic         full;
   logic [39:6]  addr;
   logic [7:0]   id;
-  logic [511:0] line;
+  logic [511:128] line;
+  logic [127:0] beat_data;
   logic [1:0]   beat;
   logic [5:0]   credit;
   logic         credit_nonzero;
@@ -38,7 +40,9 @@ module lcu_req_buffer (
   logic         last;
   logic         full_next;
   logic [1:0]   beat_next;
-  logic [5:0]   credit_next;
+  logic [5:0]   credit_up;
+  logic [5:0]   credit_down;
+  logic         nonzero_down;
 
   // ==========================================================================
   // Beat sending
@@ -50,7 +54,7 @@ module lcu_req_buffer (
   assign wreq_valid = send;
   assign wreq_addr  = addr;
   assign wreq_id    = id;
-  assign wreq_data  = line[128*beat +: 128];
+  assign wreq_data  = beat_data;
   assign wreq_last  = last;
 
   // ==========================================================================
@@ -69,21 +73,17 @@ module lcu_req_buffer (
     end
   end
 
-  always_comb begin
-    credit_next = credit;
+  // The credit pulse comes from the partition late in the cycle, so both
+  // outcomes are formed ahead from registers and the pulse only selects.
+  assign credit_up    = (send || credit == 6'd63) ? credit : credit + 6'd1;
+  assign credit_down  = send ? credit - 6'd1 : credit;
+  assign nonzero_down = send ? credit != 6'd1 : credit_nonzero;
 
-    if (wreq_credit && !send) begin
-      if (credit != 6'd63) begin
-        credit_next = credit + 6'd1;
-      end
-    end else if (!wreq_credit && send) begin
-      credit_next = credit - 6'd1;
-    end
-  end
-
-  // Free in the next cycle, so the port can raise its registered ready early.
-  // The credit pulse arrives late from the partition and only joins at the end.
-  assign load_ready_next = !full_next || ((wreq_credit || (send ? credit != 6'd1 : credit_nonzero)) && (beat_next == 2'd3));
+  // Free in the next cycle, so the port can raise its registered ready early:
+  // ready without a credit pulse (base), and ready if a pulse arrives now
+  // (credit), which the port joins with the pulse at the end.
+  assign load_ready_base   = !full_next || (nonzero_down && beat_next == 2'd3);
+  assign load_ready_credit = beat_next == 2'd3;
 
   // ==========================================================================
   // Registers
@@ -98,20 +98,30 @@ module lcu_req_buffer (
     end else begin
       full           <= full_next;
       beat           <= beat_next;
-      credit         <= credit_next;
-      credit_nonzero <= credit_next != 6'd0;
+      credit         <= wreq_credit ? credit_up : credit_down;
+      credit_nonzero <= wreq_credit || nonzero_down;
       if (wreq_credit) begin
         announced <= 1'b1;
       end
     end
   end
 
-  // Header and line
+  // Header and line. The beat on the link comes from a register of its own,
+  // loaded with beat 0 from the port and with the next beat on each send, so
+  // that the link to the partition starts at a register and not at the beat
+  // select (run 33: 245 ps of select ahead of 310 ps of wire into u_chan5).
   always_ff @(posedge clk) begin
     if (load_valid) begin
-      addr <= load_addr;
-      id   <= load_id;
-      line <= load_data;
+      addr      <= load_addr;
+      id        <= load_id;
+      line      <= load_data[511:128];
+      beat_data <= load_data[127:0];
+    end else if (send) begin
+      case (beat)
+        2'd0:    beat_data <= line[255:128];
+        2'd1:    beat_data <= line[383:256];
+        default: beat_data <= line[511:384];
+      endcase
     end
   end
 
@@ -125,6 +135,14 @@ module lcu_req_buffer (
   always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
 
   load_when_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) load_valid |-> load_ready);
+
+  // The beat register carries the beat of the loaded line that the beat
+  // counter names.
+  logic [511:0] loaded_line;
+
+  always_ff @(posedge clk) if (load_valid) loaded_line <= load_data;
+
+  beat_from_line : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) wreq_valid |-> wreq_data == loaded_line[128*beat +: 128]);
 `endif
 
 endmodule

@@ -62,15 +62,26 @@ module lcu_rsp_buffer (
   // Line registers
   // ==========================================================================
   // A copy and a beat into the head never meet, because the head takes beats
-  // only while the back is empty.
+  // only while the back is empty. A quarter is loaded in every cycle in which
+  // it is the next one that its line expects, with or without a beat, so its
+  // load enable comes from local registers and not from the partition's late
+  // valid (run 33: the far partitions' valid reached these enables 47 ps
+  // late). A cycle without a beat leaves the line's state as it is, and the
+  // beat that follows loads the quarter again; a line is offered only whole.
+  logic head_open;
+  logic back_open;
+
+  assign head_open = !target_back;
+  assign back_open = target_back && (!back_full || copy);
+
   for (genvar q = 0; q < 4; q++) begin : g_quarter
     always_ff @(posedge clk) begin
       if (copy) begin
         head_data[128*q +: 128] <= back_data[128*q +: 128];
-      end else if (head_beat && beat_index == q) begin
+      end else if (head_open && beat_index == q) begin
         head_data[128*q +: 128] <= rsp_data;
       end
-      if (back_beat && beat_index == q) begin
+      if (back_open && beat_index == q) begin
         back_data[128*q +: 128] <= rsp_data;
       end
     end
@@ -191,6 +202,8 @@ module lcu_rsp_buffer (
   line_room     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) header_beat |-> !(head_full && back_full));
   take_whole    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_take |-> head_full);
   copy_alone    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) copy |-> !head_beat);
+  back_free     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) back_beat |-> back_open);
+  head_free     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_beat |-> !head_full);
   credit_bound  : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) pending <= 4'd8);
   partner_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) partner_lines <= 3'd3);
 `endif

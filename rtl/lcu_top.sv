@@ -215,6 +215,29 @@ module lcu_top (
   logic [9:0]          cfg_window;
 
   // ==========================================================================
+  // Configuration copies
+  // ==========================================================================
+  // One copy of the committed configuration for each column of partitions
+  // (u_chan<c> and u_chan<c+3>), placed by its loads, so that no path from
+  // the configuration registers crosses the spine to a partition pin in one
+  // cycle (run 33: 562 ps of wire from u_cfg_cdc to u_chan2). The partitions
+  // see a commit one cycle later. Synthesis keeps the copies apart, since the
+  // names end in _copy (flow/synth.tcl).
+  logic [2:0]          cfg_comp_enable_copy;
+  logic [2:0][31:0]    cfg_even_marker_copy;
+  logic [2:0][31:0]    cfg_odd_marker_copy;
+  logic [2:0][9:0]     cfg_window_copy;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      cfg_comp_enable_copy[c] <= cfg_comp_enable;
+      cfg_even_marker_copy[c] <= cfg_even_marker;
+      cfg_odd_marker_copy[c]  <= cfg_odd_marker;
+      cfg_window_copy[c]      <= cfg_window;
+    end
+  end
+
+  // ==========================================================================
   // Fabric ports
   // ==========================================================================
   lcu_fab_port u_fab0 (
@@ -355,10 +378,10 @@ module lcu_top (
     .sch_rd_tag      (sch0_rd_tag),
     .sch_rd_last     (sch0_rd_last),
     .sch_rd_credit   (sch0_rd_credit),
-    .cfg_even_marker (cfg_even_marker),
-    .cfg_odd_marker  (cfg_odd_marker),
-    .cfg_comp_enable (cfg_comp_enable),
-    .cfg_window      (cfg_window),
+    .cfg_even_marker (cfg_even_marker_copy[0]),
+    .cfg_odd_marker  (cfg_odd_marker_copy[0]),
+    .cfg_comp_enable (cfg_comp_enable_copy[0]),
+    .cfg_window      (cfg_window_copy[0]),
     .stat_read       (stat_read[0]),
     .stat_write      (stat_write[0]),
     .stat_compressed (stat_compressed[0]),
@@ -409,10 +432,10 @@ module lcu_top (
     .sch_rd_tag      (sch1_rd_tag),
     .sch_rd_last     (sch1_rd_last),
     .sch_rd_credit   (sch1_rd_credit),
-    .cfg_even_marker (cfg_even_marker),
-    .cfg_odd_marker  (cfg_odd_marker),
-    .cfg_comp_enable (cfg_comp_enable),
-    .cfg_window      (cfg_window),
+    .cfg_even_marker (cfg_even_marker_copy[1]),
+    .cfg_odd_marker  (cfg_odd_marker_copy[1]),
+    .cfg_comp_enable (cfg_comp_enable_copy[1]),
+    .cfg_window      (cfg_window_copy[1]),
     .stat_read       (stat_read[1]),
     .stat_write      (stat_write[1]),
     .stat_compressed (stat_compressed[1]),
@@ -463,10 +486,10 @@ module lcu_top (
     .sch_rd_tag      (sch2_rd_tag),
     .sch_rd_last     (sch2_rd_last),
     .sch_rd_credit   (sch2_rd_credit),
-    .cfg_even_marker (cfg_even_marker),
-    .cfg_odd_marker  (cfg_odd_marker),
-    .cfg_comp_enable (cfg_comp_enable),
-    .cfg_window      (cfg_window),
+    .cfg_even_marker (cfg_even_marker_copy[2]),
+    .cfg_odd_marker  (cfg_odd_marker_copy[2]),
+    .cfg_comp_enable (cfg_comp_enable_copy[2]),
+    .cfg_window      (cfg_window_copy[2]),
     .stat_read       (stat_read[2]),
     .stat_write      (stat_write[2]),
     .stat_compressed (stat_compressed[2]),
@@ -517,10 +540,10 @@ module lcu_top (
     .sch_rd_tag      (sch3_rd_tag),
     .sch_rd_last     (sch3_rd_last),
     .sch_rd_credit   (sch3_rd_credit),
-    .cfg_even_marker (cfg_even_marker),
-    .cfg_odd_marker  (cfg_odd_marker),
-    .cfg_comp_enable (cfg_comp_enable),
-    .cfg_window      (cfg_window),
+    .cfg_even_marker (cfg_even_marker_copy[0]),
+    .cfg_odd_marker  (cfg_odd_marker_copy[0]),
+    .cfg_comp_enable (cfg_comp_enable_copy[0]),
+    .cfg_window      (cfg_window_copy[0]),
     .stat_read       (stat_read[3]),
     .stat_write      (stat_write[3]),
     .stat_compressed (stat_compressed[3]),
@@ -571,10 +594,10 @@ module lcu_top (
     .sch_rd_tag      (sch4_rd_tag),
     .sch_rd_last     (sch4_rd_last),
     .sch_rd_credit   (sch4_rd_credit),
-    .cfg_even_marker (cfg_even_marker),
-    .cfg_odd_marker  (cfg_odd_marker),
-    .cfg_comp_enable (cfg_comp_enable),
-    .cfg_window      (cfg_window),
+    .cfg_even_marker (cfg_even_marker_copy[1]),
+    .cfg_odd_marker  (cfg_odd_marker_copy[1]),
+    .cfg_comp_enable (cfg_comp_enable_copy[1]),
+    .cfg_window      (cfg_window_copy[1]),
     .stat_read       (stat_read[4]),
     .stat_write      (stat_write[4]),
     .stat_compressed (stat_compressed[4]),
@@ -625,10 +648,10 @@ module lcu_top (
     .sch_rd_tag      (sch5_rd_tag),
     .sch_rd_last     (sch5_rd_last),
     .sch_rd_credit   (sch5_rd_credit),
-    .cfg_even_marker (cfg_even_marker),
-    .cfg_odd_marker  (cfg_odd_marker),
-    .cfg_comp_enable (cfg_comp_enable),
-    .cfg_window      (cfg_window),
+    .cfg_even_marker (cfg_even_marker_copy[2]),
+    .cfg_odd_marker  (cfg_odd_marker_copy[2]),
+    .cfg_comp_enable (cfg_comp_enable_copy[2]),
+    .cfg_window      (cfg_window_copy[2]),
     .stat_read       (stat_read[5]),
     .stat_write      (stat_write[5]),
     .stat_compressed (stat_compressed[5]),
