@@ -126,8 +126,24 @@ module lcu_fab_port (
   assign write_drain        = write_held && write_target_ready;
   assign error_cpl_load     = write_drain && (write_chan == 2'd3);
 
+  // The load of a link's write buffer is formed beside the link, from a
+  // register for each link that holds write_held && write_chan == i, so that
+  // no path runs from the port's registers through the load select across the
+  // spine (run 38: -36.8 ps into u_fab0.g_link[1]'s beat register).
+  logic [2:0] write_for;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_for <= 3'b000;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        write_for[i] <= write_held_next && ((write_accept ? fab_req_chan : write_chan) == 2'(i));
+      end
+    end
+  end
+
   for (genvar i = 0; i < 3; i++) begin : g_write_load
-    assign write_load[i] = write_drain && (write_chan == i);
+    assign write_load[i] = write_for[i] && write_buffer_ready[i];
   end
 
   // Ready is a register, so it is raised only when the request taken in this
@@ -508,6 +524,9 @@ module lcu_fab_port (
 
   always_ff @(posedge clk) if (!rst_n) checks_on <= 1'b1;
 
+  write_for_held   : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                       write_for == {write_held && write_chan == 2'd2, write_held && write_chan == 2'd1,
+                                     write_held && write_chan == 2'd0});
   write_no_overrun : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (write_held && !write_drain) |-> !write_accept);
   read_no_overrun  : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (read_held && !read_drain) |-> !read_accept);
   one_grant        : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0(grant));
