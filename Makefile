@@ -18,10 +18,6 @@ KIT          = build/kit
 THREADS      = 4
 ROUTE_THREADS = 12
 DROUTE_ITERATIONS ?= 64
-# The top's global route overflows, so its detailed route stops after two
-# passes (the router counts them from 0). The first took 88 minutes on eleven
-# threads.
-DROUTE_ITERATIONS_lcu_top ?= 1
 route_passes = $(or $(DROUTE_ITERATIONS_$(1)),$(DROUTE_ITERATIONS))
 REPAIR_ITERATIONS ?= 40
 # Timing repair after the tree sees the slow and the fast corner together, so

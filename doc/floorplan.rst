@@ -279,9 +279,15 @@ second M4 track plus 2 um, which takes 10.54 um. The larger height is rounded up
 The port logic and the AHB block are held in regions in the arm. The port logic of each port
 is traced through the netlist from its ``fab0_*`` or ``fab1_*`` pins, and the AHB block is
 found by its clock as in 3.2. Port 0 serves row 1 and takes the upper half of the arm, port 1
-the lower half. Each region keeps one halo (2.16 um) from the partitions and the notch. The
-regions of run 21 are listed below, from the floorplan log, with the cells that legalisation
-moved out of them from the placement log.
+the lower half. The clock-domain side of the configuration crossing (``u_cfg_cdc``'s shadow,
+marker and read registers and their logic, 187 cells in run 40) joins port 0's region, below
+the AHB block, so that the crossing from the AHB holding register stays short: placed freely,
+the shadow registers followed the column copies of the configuration along the spine, and the
+crossing missed its 0.938 ns bound by 286 ps at the repair stage (run 42; 180 ps to spare in
+run 40 with the region). Each region keeps one halo (2.16 um) from the partitions and the
+notch. The regions of run 21 are listed below, from the floorplan log, with the cells that
+legalisation moved out of them from the placement log; in run 40 ``port0`` holds 2,194 cells
+(564 um\ :sup:`2`, 8.8%).
 
 .. list-table::
    :header-rows: 1

@@ -980,7 +980,9 @@ lines and completions) and the repeaters of the links and the ports' buses. The 
 are placed by their nets, without a region: held in one region at the west end of the spine,
 they drew the repeaters of their long nets over the partitions, and the placed top had 3.5
 times the wire length (run 20). The port logic keeps a region in the west arm beside its pins,
-and the AHB block one above row 1. The clock enters on the west edge at the spine, and its
+and the AHB block one above row 1. The configuration crossing's clock side shares port 0's
+region, below the AHB block, so that the column copies of the configuration, not the crossing,
+take the distance to the partitions. The clock enters on the west edge at the spine, and its
 trunk runs along the spine's centre line to a clock pin at the middle of each partition's pin
 edge. All six pins are fed through the same wire length and buffer count (5.1).
 

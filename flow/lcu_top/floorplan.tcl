@@ -300,9 +300,35 @@ proc make_region {name cells x1 y1 x2 y2} {
 # The port logic stands in the arm beside its own pins: port 0 serves row 1
 # and takes the upper half, port 1 the lower. The AHB block, found by its
 # clock, sits in the arm above row 1.
+# The configuration's clock-domain side (u_cfg_cdc's shadow, marker and read
+# registers and their logic) joins port 0's part of the arm, below the AHB
+# block, so that the crossing from the AHB holding register stays short and
+# the column copies of the configuration take the distance to the
+# partitions. Placed freely, the shadow registers followed the copies along
+# the spine, up to 250 um from the holding register, and the crossing missed
+# its 0.938 ns bound by 275 ps (run 39, repair stage).
+set cdc_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_cfg_cdc.* $name] && [lsearch -exact $ahb_cells $name] < 0} {
+        lappend cdc_cells $name
+    }
+}
+if {![llength $cdc_cells]} {
+    error "floorplan: no clock-domain cell of u_cfg_cdc"
+}
+
 set claimed $owners
 foreach port {0 1} {
     set cells {}
+    if {$port == 0} {
+        foreach cell $cdc_cells {
+            if {![dict exists $claimed $cell]} {
+                lappend cells $cell
+                dict set claimed $cell port0
+            }
+        }
+    }
     foreach cell [link_cells [get_ports -filter "direction == output" fab${port}_*] [get_ports -filter "direction == input" fab${port}_*]] {
         if {![dict exists $claimed $cell]} {
             lappend cells $cell
