@@ -836,3 +836,102 @@ below.
      - medium
      - Fixed. Both give y = 0.54 to 27.52 um from run 33's floorplan and the pin order.
      - run 33, floorplan
+
+12 Review of the top's link registers
+=====================================
+
+Every top link to a partition now starts at a register on the side that sends, late pulses
+from the partitions only select, each column of partitions has its own copy of the committed
+configuration, and the configuration crossing's clock side stays in port 0's region (4 and 6.1
+of the specification). A review of the change gave the twelve cases below. The RTL and the
+bench of commit 097e410 were read against each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - R11-1
+     - In the cycle of a line's last beat the write buffer both loads and sends, and the plan
+       did not say which wins, so the beat register could take an old beat instead of the new
+       beat 0.
+     - high
+     - Fixed in the document. The load wins in the RTL, and the specification now says so.
+       The assertion ``beat_from_line`` compares every beat on ``wreq`` with the loaded line.
+     - ``+test=workload`` (writes back to back), ``beat_from_line``
+   * - R11-2
+     - A whole line still expects a quarter, so quarter 0 of a waiting line could be
+       overwritten while the port holds it.
+     - high
+     - Refuted. A line that is not filling is the back line's target only when the head or
+       the back is full, and a full back line is opened only in the cycle of its copy to the
+       head, which reads its old value. The assertions ``head_free`` and ``back_free`` now
+       check that an open line is never whole.
+     - ``+test=credits`` (read data held at the port), ``+test=random``
+   * - R11-3
+     - The back line could move to the head partly filled, with a beat arriving in that cycle.
+     - medium
+     - Refuted. The back line moves only when whole (``copy`` needs ``back_full``).
+     - ``copy_alone``
+   * - R11-4
+     - "Offered only when its last beat is in" contradicts the port's early grant on three
+       beats, and without it a compressed pair would take 10 cycles.
+     - medium
+     - Fixed in the document, which now says "taken only when whole". The early grant is
+       unchanged and the latency run gives 9 cycles.
+     - ``+test=latency``
+   * - R11-5
+     - The copies' reset and load were unstated. Copies reset by ``rst_n`` and loaded only on
+       a transfer would keep the reset configuration after a core reset alone.
+     - high
+     - Fixed in the document. The copies have no reset and load every cycle, which the
+       specification (4) now states.
+     - ``+test=resets``
+   * - R11-6
+     - A commit now takes effect one cycle later.
+     - low
+     - Accepted. All copies load in the same cycle, and the AHB side sees the acknowledge
+       later than that.
+     - ``+test=ahb``
+   * - R11-7
+     - If a credit pulse could allow a send at zero credits, it would drive the beat
+       register's enable.
+     - medium
+     - Refuted. A send needs the registered ``credit_nonzero``, and the pulse only selects
+       the next count.
+     - ``+test=credits``
+   * - R11-8
+     - Registering the read data credit once more would lower reads to 8/9 of a beat a
+       cycle.
+     - medium
+     - Refuted. The read data credit loop is unchanged, and reads alone stay at 0.808.
+     - ``+test=workload``
+   * - R11-9
+     - Port 0's region is 235 um tall and puts the configuration's clock side up to about
+       700 um from column 2's copy.
+     - medium
+     - Open. At the repair stage of runs 40 and 41 (both with the copies) the crossing has
+       180 ps to spare and no path into a copy is among the failing endpoints, but no run of
+       this RTL has been detailed-routed.
+     - runs 40 and 41, repair stage
+   * - R11-10
+     - The counter read path from column 2 grows.
+     - low
+     - Accepted as a path to watch. It is not among the failing endpoints of runs 40 and 41.
+     - runs 40 and 41
+   * - R11-11
+     - Nothing checks that every link starts at a register.
+     - low
+     - Open. The flat timing script does not yet fail on a partition input driven by logic.
+     - none
+   * - R11-12
+     - The area table of the specification gives ``u_cfg_cdc`` fewer flops than the copies,
+       shadow and markers need, and the new text strung facts with semicolons.
+     - low
+     - The copies belong to ``lcu_top``'s own logic, not ``u_cfg_cdc``. The unit table was
+       not made again on this RTL (``make units``), which is listed. The text was reworded.
+     - none

@@ -13,8 +13,9 @@ channel partition (``lcu_channel``), one per subchannel. The core runs on ``clk`
 outcomes where requests meet are specified in the Horgena-LCU interface specification.
 
 The block is not signed off. The partition is signed off on the current RTL (run 30), and the
-top is not: its global route on the current RTL ends with no overflow, but its setup there
-misses by 69.6 ps and it has not been detailed-routed (run 33). Each figure below names the run
+top is not: on the current RTL its setup misses by 54.4 ps at the repair stage, its global
+route leaves 18 gcells of overflow at the spine's mouth, and it has not been detailed-routed
+(run 41). Each figure below names the run
 that measured it, and the open misses are listed in section 12. The top's layout of run 16
 carries the RTL before the stall fix in ``lcu_stage`` and the fabric ports before their split
 into four channels, so every top figure of that run is to be measured again on the release
@@ -609,9 +610,10 @@ The misses below are open and stand in the project's pending list.
    * - IR drop
      - 53.8% at the top, 54.1% across both levels
      - 16
-   * - Setup of the top on its global routes, SS
-     - -69.6 ps (TNS -4.12 ns) on the current RTL, before any detailed route
-     - 33
+   * - Setup of the top, SS
+     - -54.4 ps at the repair stage and -323.7 ps on the global routes on the current RTL,
+       before any detailed route
+     - 41
    * - Chip rule on clock trunk layers
      - 773 trunk shapes off M5 and M6 in the partition, 2,819 off M6 and M7 at the top
      - 30, 16

@@ -624,8 +624,8 @@ top gives or spends on that link.
      - one line
      - loaded in one cycle, sent as four ``wreq`` beats, and loaded again in the cycle of its
        last beat, so writes leave back to back. The beat on the link comes from a 128-bit beat
-       register, loaded with beat 0 by the load and with the next beat by each send, and the
-       line register keeps beats 1 to 3
+       register, which takes beat 0 of a new line by its load and the next beat by each send.
+       A load in the cycle of the last beat wins. The line register keeps beats 1 to 3
    * - Read buffer
      - one request
      - sent on ``rreq`` in one cycle, and loaded again in the cycle it is sent
@@ -635,9 +635,9 @@ top gives or spends on that link.
    * - Back line
      - 512 bits and header
      - takes a line that arrives while the head is in use, and moves to the head in the cycle
-       after the head is taken. In both lines the quarter that the line expects next is loaded
-       in every cycle, with or without a beat, so that its load enable depends only on the
-       buffer's own state; a line is offered only when its last beat is in
+       after the head is taken. While a line is not whole, the quarter that it expects next is
+       loaded in every cycle, with or without a beat, so that its load enable depends only on
+       the buffer's own state. A whole line loads no quarter and is taken only when whole
    * - Completion entries
      - four
      - FIFO towards the port's completion register
@@ -676,7 +676,8 @@ other domain's reset ends still counts as overlapping it. ``ahb_hresetn`` first 
 register on ``hclk``, because the bus delivers it late in the ``hclk`` cycle, as AHB input data, and a port cannot
 reach a ``clk`` synchronizer within the crossing bound (5). ``WINDOW`` takes effect one cycle
 after the transfer arrives, from the copy of the configuration that each column of partitions
-has beside it (6.1). The markers and the compression enable are taken into use only when a core reset ends,
+has beside it (6.1). The copies have no reset and load every cycle, so after a core reset they
+follow the configuration in use one cycle later, within the partitions' reset sweep. The markers and the compression enable are taken into use only when a core reset ends,
 because changing them under traffic would misread every stored pair. A marker write of all
 zeros or all ones gets an error response, which keeps markers out of zero-filled and erased
 data.

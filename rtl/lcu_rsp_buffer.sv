@@ -202,8 +202,9 @@ module lcu_rsp_buffer (
   line_room     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) header_beat |-> !(head_full && back_full));
   take_whole    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_take |-> head_full);
   copy_alone    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) copy |-> !head_beat);
-  back_free     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) back_beat |-> back_open);
-  head_free     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_beat |-> !head_full);
+  back_free     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) back_open |-> !back_full || copy);
+  head_free     : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) head_open |-> !head_full);
+  back_taken    : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) back_beat |-> back_open);
   credit_bound  : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) pending <= 4'd8);
   partner_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) partner_lines <= 3'd3);
 `endif

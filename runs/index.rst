@@ -77,6 +77,17 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 33     lcu_top      groute rep   -69.6     -4.12      -0.2      0         -        256,878 die  30_partition_signoff_top_scan_pins.rst
 34     lcu_top      groute rep   -69.6     -4.12      -0.2      0         -        256,878 die  30_partition_signoff_top_scan_pins.rst
 36     lcu_top      place        -         -          -         -         -        256,878 die  30_partition_signoff_top_scan_pins.rst
+38     lcu_top      repair       -7.8      -0.01      +8.2      -         -        256,878 die  37_top_link_registers.rst
+38     lcu_top      groute       -1,304    -6.15      -11.7     4         -        256,878 die  37_top_link_registers.rst
+38     lcu_top      groute rep   -229.2    -0.60      +0.5      0         -        256,878 die  37_top_link_registers.rst
+39     lcu_top      repair       -368.1    -0.79      +7.7      -         -        256,878 die  37_top_link_registers.rst
+40     lcu_top      repair       -54.3     -1.15      +8.1      -         -        256,878 die  37_top_link_registers.rst
+40     lcu_top      groute       -2,404    -79.91     -26.5     0         -        256,878 die  37_top_link_registers.rst
+40     lcu_top      groute rep   -376.5    -8.50      -16.5     0         -        256,878 die  37_top_link_registers.rst
+41     lcu_top      repair       -54.4     -1.20      +8.0      -         -        256,878 die  37_top_link_registers.rst
+41     lcu_top      groute       -2,160    -39.12     -14.8     18        -        256,878 die  37_top_link_registers.rst
+41     lcu_top      groute rep   -323.7    -3.58      -8.4      0         -        256,878 die  37_top_link_registers.rst
+42     lcu_top      repair       -378.1    -1.08      +7.7      -         -        256,878 die  37_top_link_registers.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -104,3 +115,8 @@ Run 30's sign-off row is the partition of run 26 with its final stage made again
 routes before repair and their groute rep rows after the repair on those routes, which runs
 in a session of its own. Run 31 is run 29's repair database routed again. Run 36's
 placement was stopped in its legalisation.
+Runs 37 to 42 are the top on the RTL with the link registers, at SS and FF from the repair
+stage on, with the partition's timing views from its signed-off final database; their
+overflow column is the total of the global router's final report. Run 37 (a resistance-aware
+global route on run 33's database) was stopped and has no row, and run 39's global route and
+run 42's were stopped.

@@ -33,21 +33,24 @@ ceiling of 78,000, worst slew 0.3189 ns at FF against 0.32, clock pin slew 47.1 
 0.76%. Its hand-off views read back in plain OpenSTA with the same slacks. Its routed
 layout is `runs/lcu_channel_routed.png`.
 
-The top is not routed and not signed off. Its global route now ends with no overflow (run 33,
-commit efc3211), after two fixes found on the routes of run 31. The partitions' 240 scan chain
-wires, whose pins stood next to port 1, crowded the spine's mouth, and the router's congestion
-iterations sent 115 nets more than 50 um round through the south strip and the channels, which
-left -1,046 ps of setup; the scan pins now start at the west edge's south corner, so that the
-chains can also run along the south strip. And the repair on the routes never finished in the
-routing session, because each repeater sent the router through its congestion history again;
-it now runs in a session of its own (commit b5083b9) and takes minutes. After that
-repair, setup is -69.6 ps at SS (TNS -4.12 ns), on the write data into the farthest partition,
-whose link buffer the placer puts at the spine's west end. Fencing each write link beside its
-partition (run 36) made the placement's repair insert 35,105 buffers and was stopped, and a
-timing-driven router and heavier placement weights changed nothing (runs 34 and 35). The closure plan asks for 5% of the
-period (47 ps) before the top's detailed route starts, so it has not been started. The top's
-sign-off figures below are those of run 16, whose layout carries the RTL before the latest
-changes. Each figure names its run (`runs/index.rst`).
+The top is not routed and not signed off. Run 33 (commit efc3211) left -69.6 ps after the
+repair on its global routes, and each of its worst paths had its logic at the far end of a
+link of up to 340 um along the spine. Commits 9ed9a48 and 097e410 start every top link at a
+register on the side that sends: the write buffer sends each beat from a beat register, the
+read data quarters load without the partition's valid in their enable, late credit and valid
+pulses only select among outcomes formed ahead, each column of partitions has its own copy of
+the committed configuration, and each link's write load comes from a register beside it. The
+bench gives the same figures. Commit 1ff447e keeps the configuration crossing's clock side in
+port 0's region, since the copies drew its shadow registers along the spine and the crossing
+missed its bound by 286 ps (run 42). At the repair stage the top is now at -54.4 ps, on the
+fabric's read data ready into 56 clock gates of the port's read data register (run 41). But
+the global route of this RTL no longer ends clean at the spine's mouth: run 41's congestion
+iterations took 48 minutes and left 18 gcells of overflow, and the detoured nets reach
+-323.7 ps after the repair on the routes. Repeaters every 70 um (runs 38 to 40) helped at
+placement but crowded the arm further and are not kept. No detailed route of the top was
+started, since the closure plan asks for no overflow and 5% of the period (47 ps) first
+(`runs/37_top_link_registers.rst`). The top's sign-off figures below are those of run 16,
+whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
 
 
 ## Targets and results
@@ -59,16 +62,16 @@ names the run of each. Bench, coverage and mutant figures come from
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,746 after synthesis; 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 30 | met (ceiling) |
-| Top cells | 15,000 estimate (ceiling 30,000) | 37,073 after synthesis | 21 | estimate missed, ceiling to be judged by the size check |
+| Top cells | 15,000 estimate (ceiling 30,000) | 35,219 after synthesis (commit 097e410) | 40 | estimate missed, ceiling to be judged by the size check |
 | Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off) | 30 | met |
 | Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 30 | met |
 | Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC and LVS pass in sign-off; worst slew 0.3189 ns at FF | 30 | met |
-| Setup, top, SS with OCV | 0 ps | -69.6 ps after the repair on the global routes (run 33); sign-off on the previous RTL: -681 ps at the response merge (run 16) | 33, 16 | open |
-| Top routing, LVS, DRC | clean | global route with no overflow (run 33); two router passes on the previous RTL left 213,324 violations (run 16) | 33, 16 | open |
+| Setup, top, SS with OCV | 0 ps | -54.4 ps at the repair stage and -323.7 ps after the repair on the global routes (run 41, commit 1ff447e); sign-off on older RTL: -681 ps at the response merge (run 16) | 41, 16 | open |
+| Top routing, LVS, DRC | clean | global route with 18 gcells of overflow at the spine's mouth (run 41; none in run 33 on the RTL before the link registers); two router passes on older RTL left 213,324 violations (run 16) | 41, 33, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20, top 28 of 30 and 17 of 20 | CI | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20, top 27 of 30 and 17 of 20 (commit 097e410) | CI | met |
 | Partition utilization at start | 50% | 51.7% (24,731 um2 of rows in the frozen outline) | 21 | met (within 2 points) |
 | Plain channels | at most 12 um | 10.008 um | 16 | met (`make targets-lcu_top`) |
 | SLVT cells | at most 35% | 10.9% (signed-off partition), 22.0% (routed top on the previous RTL) | 30, 16 | met |
@@ -91,14 +94,19 @@ constraints by level and mode; the make-driven flow of both levels to GDS; the h
 of both levels with their rule report and read-back (`make handoff`, `make handoff-check`, run
 19, on the layouts of runs 15 and 16); the partition on the current RTL routed, repaired by its ECO stage and
 routed again, and signed off (`SIGNOFF PASS`, run 30), with its hand-off views read back;
-the top's global route with no overflow (run 33); the project's own checks and CI.
+the top's global route with no overflow on the RTL before the link registers (run 33); the
+project's own checks and CI.
 
 Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
-top's setup on its global routes (-69.6 ps against the 47 ps asked before its detailed
-route), then its detailed route, ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
-ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; eleven
-surviving mutants, ten of them with a reason why the ports cannot see them (run 23); and the review findings that are not fixed
+top's global route, whose congestion iterations leave 18 gcells of overflow at the spine's
+mouth on the current RTL, and its setup (-54.4 ps at the repair stage, -323.7 ps on the global
+routes, against the 47 ps asked before its detailed route), then its detailed route, ECO, GDS
+and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
+ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; twelve
+surviving mutants: eleven as in run 23, ten of them with a reason why the ports cannot see
+them, and a new top survivor on the completion credits' start, which no case with a later
+partition reset reaches (run 37); and the review findings that are not fixed
 (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
 
 ## Use
