@@ -158,6 +158,10 @@ Mutants on commit 097e410: top 27 of 30 and 17 of 20 in control (28 and 17 befor
 survivors are top 5, 25, 94, 104 and 108, which match run 23's 5, 24, 94, 103 and 107 in the
 command's new numbering, and a new one, top 16: ``link_up`` of ``u_fab0.g_link[0]``'s
 completion entries stuck at 1, which lets the top spend its initial completion credits before
-the partition's first write credit. The bench releases the top's and the partitions' resets
-in the same cycle, so a partition never misses those pulses; a case with a partition leaving
-reset later is not written yet.
+the partition's first write credit. In simulation the top's and every partition's reset
+synchronizers are the same two-stage module on the same clock and reset, so a partition
+always leaves reset in the top's cycle and the pins cannot show the mutant. A case that held
+``u_chan0``'s reset 12 cycles longer from inside the design caught it (``partition 0 out of
+reset 12 cycles after the top, write 0 of 8: no response after 2000 cycles``), but the
+sign-off command's design check refuses a bench that reaches inside the design, so the case
+was not kept and the mutant stays a listed survivor.

@@ -105,8 +105,8 @@ routes, against the 47 ps asked before its detailed route), then its detailed ro
 and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; twelve
 surviving mutants: eleven as in run 23, ten of them with a reason why the ports cannot see
-them, and a new top survivor on the completion credits' start, which no case with a later
-partition reset reaches (run 37); and the review findings that are not fixed
+them, and a new top survivor on the completion credits' start, which the pins cannot show, since
+in simulation every partition leaves reset in the top's cycle (run 37); and the review findings that are not fixed
 (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
 
 ## Use
