@@ -100,7 +100,7 @@ column gives the router's overflow and the time of its congestion iterations.
      - RTL of 097e410 with the committed flow of 1ff447e's parent, no region, no length rule
        (synthesis)
      - -378.1 ps (configuration crossing -286.0 ps), TNS -1.08 ns
-     - stopped
+     - 44 gcells at the 30th iteration
      - -
 
 The length rule (run 38) put 14,006 repeaters in at placement, against 2,446 in run 33, and
@@ -126,8 +126,13 @@ is not kept. Run 41, without the rule, still leaves 18 gcells at the spine's mou
 detours put the scheduler link of ``u_chan3``, which crosses row 0 on M7 from the partition's
 pins to the south edge, at -323.7 ps after the repair (``sch3_wr_data[13]``; TNS -3.58 ns,
 hold -8.4 ps). Run 33, on the RTL before the link registers and without the region, ended
-its iterations clean at the 25th. What crowds the mouth now, the copies' and the crossing's
-wires through it or the region's cells in the arm, was not separated.
+its iterations clean at the 25th. Run 42's global route, on the same RTL without the region and
+without the rule, was started again from its repair stage database: at its 30th iteration it
+still had 44 gcells of overflow in the same places (x 20 to 39 um, y 160 to 179 um and 270 to
+349 um), against 35 for run 41 at the same iteration, so the new RTL's wires crowd the mouth,
+not the region's cells. Which of them (the beat registers placed nearer the partitions, with
+the line registers and the 512-bit write data behind them, or the copies of the configuration)
+was not separated.
 
 The worst path of runs 40 and 41 at the repair stage is the fabric's ``fab1_rsp_ready``
 (425 ps of input budget) through two hold repeaters, a NOR, an inverter and a fanout of 56

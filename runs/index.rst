@@ -118,5 +118,5 @@ placement was stopped in its legalisation.
 Runs 37 to 42 are the top on the RTL with the link registers, at SS and FF from the repair
 stage on, with the partition's timing views from its signed-off final database; their
 overflow column is the total of the global router's final report. Run 37 (a resistance-aware
-global route on run 33's database) was stopped and has no row, and run 39's global route and
-run 42's were stopped.
+global route on run 33's database) was stopped and has no row, and run 39's global route was
+stopped; run 42's is described in its record.
