@@ -130,9 +130,31 @@ its iterations clean at the 25th. Run 42's global route, on the same RTL without
 without the rule, was started again from its repair stage database: at its 30th iteration it
 still had 44 gcells of overflow in the same places (x 20 to 39 um, y 160 to 179 um and 270 to
 349 um), against 35 for run 41 at the same iteration, so the new RTL's wires crowd the mouth,
-not the region's cells. Which of them (the beat registers placed nearer the partitions, with
-the line registers and the 512-bit write data behind them, or the copies of the configuration)
-was not separated.
+not the region's cells. A count of the nets whose pins lie both in the arm (x below
+28 um) and in the spine east of x = 45 um, on the placed databases, shows which:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Nets across the arm's edge, by driver
+     - Run 33
+     - Run 41
+   * - ``u_fab0.write_data`` and ``u_fab1.write_data``
+     - 240
+     - 487
+   * - ``u_cfg_cdc.cfg_even_marker`` and ``cfg_odd_marker``
+     - under 20 each
+     - 63
+   * - all nets
+     - 1,537
+     - 2,126
+
+With the beat register at the link's output, the placer now puts the links' line registers
+east of the mouth, so the ports' 512-bit write data crosses it instead of the 128-bit beats.
+The line registers and their beat select belong at the spine's west end, beside the port's
+write data register, with only the beat register near the partition; that placement was not
+tried.
 
 The worst path of runs 40 and 41 at the repair stage is the fabric's ``fab1_rsp_ready``
 (425 ps of input budget) through two hold repeaters, a NOR, an inverter and a fanout of 56
