@@ -1,8 +1,8 @@
 ======================================================================
-Runs 37 to 42: the top's links start at registers
+Runs 37 to 43: the top's links start at registers
 ======================================================================
 
-Runs 37 to 42 are the top, run by hand with the flow's stage scripts in separate work trees
+Runs 37 to 43 are the top, run by hand with the flow's stage scripts in separate work trees
 and build folders (four to eight threads a stage, twelve for the detailed route). From run 38
 on, the top reads the partition's abstract from its scan stage and the timing views that
 ``make abstract`` writes from the signed-off partition's final database (run 30), one corner
@@ -152,8 +152,15 @@ not the region's cells. A count of the nets whose pins lie both in the arm (x be
 
 With the beat register at the link's output, the placer now puts the links' line registers
 east of the mouth, so the ports' 512-bit write data crosses it instead of the 128-bit beats.
-The line registers and their beat select belong at the spine's west end, beside the port's
-write data register, with only the beat register near the partition; that placement was not
+Run 43 tried the obvious cure on run 41's synthesis: the links' line registers (2,304 flops)
+joined their port's region in the arm, beside the write data register. Write data across the
+arm's edge fell from 487 to 40 nets (1,824 nets in all), but the beat selects then left the
+arm's whole height for the spine, and the global route had about 4,000 gcells of overflow
+along the arm's east edge (x 20 to 39 um, y 120 to 359 um) at its 10th and 15th iterations,
+where run 41 had about 60. Its repair stage was also worse (-174.2 ps, TNS -19.0 ns, on the
+counter read select behind the configuration's read index). The run was stopped and the
+change is not kept. The line registers want the spine's west end, east of the arm, with the
+beat registers near the partitions, which takes a region of its own in the spine and was not
 tried.
 
 The worst path of runs 40 and 41 at the repair stage is the fabric's ``fab1_rsp_ready``

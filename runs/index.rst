@@ -88,6 +88,7 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 41     lcu_top      groute       -2,160    -39.12     -14.8     18        -        256,878 die  37_top_link_registers.rst
 41     lcu_top      groute rep   -323.7    -3.58      -8.4      0         -        256,878 die  37_top_link_registers.rst
 42     lcu_top      repair       -378.1    -1.08      +7.7      -         -        256,878 die  37_top_link_registers.rst
+43     lcu_top      repair       -174.2    -19.03     +7.8      -         -        256,878 die  37_top_link_registers.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -115,8 +116,8 @@ Run 30's sign-off row is the partition of run 26 with its final stage made again
 routes before repair and their groute rep rows after the repair on those routes, which runs
 in a session of its own. Run 31 is run 29's repair database routed again. Run 36's
 placement was stopped in its legalisation.
-Runs 37 to 42 are the top on the RTL with the link registers, at SS and FF from the repair
+Runs 37 to 43 are the top on the RTL with the link registers, at SS and FF from the repair
 stage on, with the partition's timing views from its signed-off final database; their
 overflow column is the total of the global router's final report. Run 37 (a resistance-aware
 global route on run 33's database) was stopped and has no row, and run 39's global route was
-stopped; run 42's is described in its record.
+stopped; run 42's and run 43's are described in their record.

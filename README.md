@@ -48,7 +48,9 @@ the global route of this RTL no longer ends clean at the spine's mouth: run 41's
 iterations took 48 minutes and left 18 gcells of overflow, and the detoured nets reach
 -323.7 ps after the repair on the routes. Without the region the mouth is as crowded (run 42): the
 links' line registers now stand east of it, so the ports' 512-bit write data crosses it (487
-nets against 240 in run 33), and keeping them at the spine's west end is the next step. Repeaters every 70 um (runs 38 to 40) helped at
+nets against 240 in run 33). Moving them into the arm's port regions crowded the arm's east
+edge instead (run 43, about 4,000 gcells), so a region of their own at the spine's west end is
+the next step. Repeaters every 70 um (runs 38 to 40) helped at
 placement but crowded the arm further and are not kept. No detailed route of the top was
 started, since the closure plan asks for no overflow and 5% of the period (47 ps) first
 (`runs/37_top_link_registers.rst`). The top's sign-off figures below are those of run 16,
