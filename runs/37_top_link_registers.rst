@@ -172,7 +172,7 @@ or a ready that arrives earlier; neither was changed.
 Review
 ======
 
-A review of the changed plan by a fresh reviewer gave twelve cases (R11-1 to R11-12 in the
+A review of the changed plan gave twelve cases (R11-1 to R11-12 in the
 design review). Three changed the specification's wording (the load wins over a send, a whole
 line is taken only when whole, the copies have no reset and load every cycle), four were
 refuted on the RTL, and the assertions ``head_free`` and ``back_free`` now check that an open
