@@ -1142,7 +1142,8 @@ which are its supply pins. The grid of each level is built as below.
      - M8
      - 1.5 um, 8.64 um
      - one strap over each partition pin, joined to the pins and to the top's M6 by single-cut
-       stacks on every eighth M7 track, whose M7 pads avoid the blocked tracks
+       stacks on every eighth M7 track, VDD and VSS on alternate ones, the stacks of a track
+       joined by one M7 strap clear of the blocked tracks
    * - ``lcu_top``
      - M9
      - 3.4 um, 10 um

@@ -150,18 +150,22 @@ pdngen -failed_via_report $build/pdn_failed_vias.rpt
 # ----------------------------------------------------------------------------
 # pdngen builds one via over the whole overlap of two parallel straps, whose
 # M7 plate would cross every M7 track. Single-cut stacks are placed instead
-# on every eighth M7 track, out of phase with the chip's tracks, each with an
-# M7 pad long enough for the layer's minimum area.
+# on every eighth M7 track, out of phase with the chip's tracks, VDD and VSS
+# on alternate stack tracks. The stacks of one net on one track are joined by
+# a single M7 strap: short pads one pitch apart left line ends beside both
+# neighbouring tracks, and the detailed router broke end-of-line keep-out and
+# shorted the links over row 0 on them (run 56: 2,237 violations over row 0
+# after two passes, 807 of them M7 keep-outs at supply pads).
 set m7          [$tech findLayer M7]
 set m7_pitch    [$m7 getPitchX]
 set m7_blocked  [m7_blocked_tracks]
-set stack_phase [m7_stack_phase]
-set stack_step  [m7_stack_step]
+set stack_step  [expr {2 * [m7_stack_step]}]
 set via_m6      [$tech findVia VIA67]
 set via_m8      [$tech findVia VIA78]
 set pad_half    [expr {int(ceil([$m7 getArea] * $units * $units / [$m7 getWidth] / 2.0))}]
 set pad_half    [expr {$pad_half + $pad_half % 2}]
 set half_width  [expr {[$m7 getWidth] / 2}]
+set strap_gap   [expr {3 * $pitch / 2}]
 
 proc shapes_on {net layer} {
     set boxes {}
@@ -176,9 +180,10 @@ proc shapes_on {net layer} {
 }
 
 set stacks    0
+set straps    0
 set unreached 0
 set reached   [dict create]
-foreach name {VDD VSS} {
+foreach name {VDD VSS} stack_phase [list [m7_stack_phase] [expr {[m7_stack_phase] + [m7_stack_step]}]] {
     set net   [$block findNet $name]
     set lower [shapes_on $net M6]
     foreach inst [$block getInsts] {
@@ -198,7 +203,8 @@ foreach name {VDD VSS} {
         }
     }
 
-    set wire [odb::dbSWire_create $net ROUTED]
+    # Stack sites by track
+    set sites [dict create]
     foreach upper [shapes_on $net M8] {
         lassign $upper ux1 uy1 ux2 uy2
         foreach shape $lower {
@@ -213,13 +219,31 @@ foreach name {VDD VSS} {
             set y [expr {($y1 + $y2) / 2}]
             set x [expr {$stack_phase + int(ceil(double($x1 - $stack_phase) / $stack_step)) * $stack_step}]
             for {} {$x <= $x2} {incr x $stack_step} {
+                dict lappend sites $x $y
+                dict set reached $shape 1
+            }
+        }
+    }
+
+    # Vias, and one M7 strap over each run of sites
+    set wire [odb::dbSWire_create $net ROUTED]
+    dict for {x ys} $sites {
+        set ys [lsort -integer -unique $ys]
+        set first [lindex $ys 0]
+        set last  $first
+        foreach y [concat $ys [list {}]] {
+            if {$y ne {}} {
                 odb::dbSBox_create $wire $via_m6 $x $y STRIPE
                 odb::dbSBox_create $wire $via_m8 $x $y STRIPE
-                odb::dbSBox_create $wire $m7 [expr {$x - $half_width}] [expr {$y - $pad_half}] \
-                    [expr {$x + $half_width}] [expr {$y + $pad_half}] STRIPE
-                dict set reached $shape 1
                 incr stacks
             }
+            if {$y eq {} || $y - $last > $strap_gap} {
+                odb::dbSBox_create $wire $m7 [expr {$x - $half_width}] [expr {$first - $pad_half}] \
+                    [expr {$x + $half_width}] [expr {$last + $pad_half}] STRIPE
+                incr straps
+                set first $y
+            }
+            set last $y
         }
     }
     foreach shape $lower {
@@ -230,7 +254,7 @@ foreach name {VDD VSS} {
         }
     }
 }
-puts "pdn: $stacks via stacks from M6 to M8"
+puts "pdn: $stacks via stacks from M6 to M8 on $straps M7 straps"
 if {$unreached} {
     error "pdn: $unreached M6 straps and partition pins have no via stack to M8"
 }
