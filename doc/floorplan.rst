@@ -358,17 +358,27 @@ line buses. The plain channels between the partitions take no cells (section 9).
 5.1 West edge
 -------------
 
-West pins are 0.2 um deep. The fabric ports' pins stand on every M4 track (48 nm apart), so
-that both ports, 2,278 pins, fit within the spine's height of 117.45 um and their wires run
-straight into the spine. On every second track (run 41) they spanned 220 um, and the wires
-from the 1,066 pins beyond the spine climbed the arm's east edge, where the global route
-overflowed. The fabric wires then take 93% of the M4 tracks from the west edge to the port
-regions, so the global router keeps M4's whole capacity there, from the west edge to 40 um
-into the spine and between the rows, and a margin of 10% everywhere else. With the 10% margin
-there too, the router moved the wires that did not fit to other layers and pushed the nets at
-the spine's corners onto the first gcells over the partitions, where the top has no
-horizontal track (run 50: 151 gcells at the 5th congestion iteration and 29 at the 15th; run
-52 with the whole capacity: 24 and 1). The other west pins stand on every second M4 track,
+West pins are 0.2 um deep. The fabric ports' 2,278 pins stand on M4 and M6 within the
+spine's height of 117.45 um, so that their wires run straight into the spine. On every second
+M4 track (run 41) they spanned 220 um, and the wires from the 1,066 pins beyond the spine
+climbed the arm's east edge, where the global route overflowed. On every M4 track (runs 44
+to 56) they fitted, but each M5 strap of the grid has an M2 to M5 via stack on every rail
+that it crosses, whose M4 pads block the tracks next to the rails. The detailed router then
+left 2,446 violations along the west edge and 7,367 between the edge and the port regions
+after two passes (run 56), most of them M4 shorts and end-of-line keep-outs at those pads.
+
+An M4 pin therefore stands only on a track at least one M4 pitch (48 nm) from every rail, so
+that its wire passes every pad at the minimum spacing, and the remaining pins stand on M6
+tracks that keep the wide-metal spacing (72 nm) from the top's M6 straps and three tracks
+from ``clk``. Each port spreads its pins evenly over the clear tracks of its half of the
+spine, in the order given below. Run 58 has 1,619 clear tracks in port 0's half and 1,620
+in port 1's, and places 569 and 568 pins on M4 and 570 and 571 on M6, which fills 70% of
+them. The global router still keeps M4's whole capacity from the west edge to 40 um into the
+spine and between the rows, and a margin of 10% everywhere else. With the 10% margin there
+too, the router moved the wires that did not fit to other layers and pushed the nets at the
+spine's corners onto the first gcells over the partitions, where the top has no horizontal
+track (run 50: 151 gcells at the 5th congestion iteration and 29 at the 15th; run 52 with
+the whole capacity: 24 and 1). The other west pins stand on every second M4 track,
 96 nm apart, except the clocks. Port 0 runs north from the spine's middle (y = 239.36 um) and port 1 south, each
 beside the half of the spine that leads to its partitions. Within a port the narrow pins come first
 (handshakes, IDs, addresses, the read request and completion channels), then the request and
@@ -376,7 +386,7 @@ response data buses bit by bit. Scan starts at the south corner, pin n carrying
 ``scan_in[n/2]`` for even n and ``scan_out[(n-1)/2]`` for odd n, and the AHB port takes the
 north end. The
 clock pins ``clk`` and ``hclk`` are on M6, the top's clock layer, on the track midway between
-two straps of the top's M6 grid. The bands of run 49 are listed below from north to south.
+two straps of the top's M6 grid. The bands of run 58 are listed below from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +405,9 @@ two straps of the top's M6 grid. The bands of run 49 are listed below from north
      - M6
      - 470.48
    * - ``fab0_*``
-     - 1,139
-     - M4
-     - 240.06 to 294.68
+     - 569 and 570
+     - M4 and M6
+     - 240.08 to 297.95
    * - ``rst_n``, ``scan_en``
      - 2
      - M4
@@ -407,9 +417,9 @@ two straps of the top's M6 grid. The bands of run 49 are listed below from north
      - M6
      - 237.20
    * - ``fab1_*``
-     - 1,139
-     - M4
-     - 184.19 to 238.81
+     - 568 and 571
+     - M4 and M6
+     - 180.73 to 238.81
    * - ``scan_in*``, ``scan_out*`` (run 33)
      - 282
      - M4
@@ -561,10 +571,19 @@ widened to 3.4 um rather than added.
 -------------------------
 
 M8 joins the partitions' M6 pins and the top's M6 straps through single-cut via stacks
-(V6, an M7 pad, V7) on every eighth M7 track, two tracks past a blocked one. Each pad is 72 nm
-long, enough for the minimum M7 area. pdngen would otherwise build one via over the whole
-overlap, with an M7 plate across all M7 tracks. Run 21 has 112,079 stacks, and each M6 strap
-and partition pin has at least one, since the script stops otherwise. M8 and M9 join through
+(V6 and V7) on every eighth M7 track, two tracks past a blocked one, VDD and VSS on alternate
+stack tracks. The stacks of one net on one track are joined by an M7 strap of minimum width
+from the first to the last, broken only where two stacks lie more than 1.5 pin pitches
+(12.96 um) apart. pdngen would otherwise build one via over the whole overlap, with an M7
+plate across all M7 tracks. Until run 56 each stack had its own M7 pad, 72 nm long, and the
+pads one pin pitch apart on a track left line ends beside both neighbouring tracks: the
+detailed router broke end-of-line keep-out and shorted the scheduler links over row 0 on
+them (run 56: 2,237 violations over row 0 after two passes, 801 of them M7 keep-outs at the
+pads and 912 M6 shorts where links dropped into the partitions' obstruction). With the
+straps, a stack track is lost to the links over its whole length and its neighbours are free,
+which the global router sees (M7 capacity 4,355,599 against 5,116,991 with pads, run 57).
+Run 58 has 56,091 stacks on 1,121 straps, and each M6 strap and partition pin has at least
+one, since the script stops otherwise. M8 and M9 join through
 via arrays at a cut pitch of 0.114 um, which the kit's cut spacing needs.
 
 The chip's grid is stood in for by feed points on the M9 straps. Those of each net lie 50 um

@@ -85,9 +85,10 @@ deeper notch needs a new outline.
 ======
 
 Every signal pin of the top is on its west or its south edge. The bands are given below from
-north to south, as the top's floorplan of run 49 places them. The fabric ports' pins stand on
-every M4 track (48 nm apart) within the spine's height, the other west pins on every second M4
-track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
+north to south, as the top's floorplan of run 58 places them. The fabric ports' pins stand
+within the spine's height on M4 tracks at least 48 nm from every rail and on M6 tracks clear
+of the top's M6 straps, spread evenly over those tracks. The other west pins stand on every
+second M4 track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +111,9 @@ track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
      - y 470.48
    * - ``fab0_*``
      - west
-     - M4
-     - 1,139
-     - y 240.06 to 294.68
+     - M4 and M6
+     - 569 and 570
+     - y 240.08 to 297.95
    * - ``rst_n``, ``scan_en``
      - west
      - M4
@@ -125,9 +126,9 @@ track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
      - y 237.20, at the spine
    * - ``fab1_*``
      - west
-     - M4
-     - 1,139
-     - y 184.19 to 238.81
+     - M4 and M6
+     - 568 and 571
+     - y 180.73 to 238.81
    * - ``scan_in``, ``scan_out``
      - west
      - M4

@@ -359,15 +359,22 @@ make_region ahb $cells 0 [expr {$notch_y + $halo}] [expr {$arm_width - $halo}] $
 # ----------------------------------------------------------------------------
 # West edge pins
 # ----------------------------------------------------------------------------
-# The fabric ports' pins stand on every M4 track, so that both ports fit
-# within the spine's mouth and their wires into the spine need not climb the
-# arm. On every second track they spanned 220 um, and the wires from the
-# pins beyond the mouth overflowed the arm's east edge (run 41). The other
-# pins stand on every second M4 track. The clock pins are on M6, halfway
-# between two supply straps of the top's M6 grid, which follows the pins of
-# row 1. From the middle of the spine, port 0 runs north and port 1 south,
-# each with its handshake, header and address bits first and then the two
-# data buses bit by bit. Scan takes the south end and the AHB port the north.
+# The fabric ports' pins stand on M4 and M6 within the spine's height, so
+# that both ports fit within the spine's mouth and their wires into the spine
+# need not climb the arm. On every second M4 track they spanned 220 um, and
+# the wires from the pins beyond the mouth overflowed the arm's east edge
+# (run 41). On every M4 track, the wires met the M4 pads of the supply stacks
+# from M2 to M5, which stand on every rail under each M5 strap, and the
+# detailed router left 2,446 violations along the edge and 7,367 between the
+# edge and the port regions after two passes (run 56). An M4 pin therefore
+# stands only on a track at least one pitch from every rail, so its wire runs
+# straight past the pads, and the rest of the pins go to M6 tracks clear of
+# the top's M6 straps. The other pins stand on every second M4 track. The
+# clock pins are on M6, halfway between two supply straps of the top's M6
+# grid, which follows the pins of row 1. From the middle of the spine, port 0
+# runs north and port 1 south, each with its handshake, header and address
+# bits first and then the two data buses bit by bit. Scan takes the south end
+# and the AHB port the north.
 proc ports_like {patterns} {
     set names {}
     foreach port [$::block getBTerms] {
@@ -433,16 +440,101 @@ place_pin -pin_name clk -layer M6 -location [list [expr {$pin_depth / 2}] [m6_cl
     -pin_size $m6_size -force_to_die_boundary
 
 set north [place_west {rst_n scan_en} [expr {$spine_mid_y + 0.5}] 1]
+
+# Fabric pin tracks
+set m4       [$tech findLayer M4]
+set m6       [$tech findLayer M6]
+set rails    {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rails [$box yMin] [$box yMax]
+}
+set rails [lsort -integer -unique $rails]
+
+set m6_strap_width 0
+foreach pin [$partition getMTerms] {
+    if {[$pin getName] eq "VDD"} {
+        set m6_strap_width [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] getDY]
+        break
+    }
+}
+set m6_clearance [expr {$m6_strap_width / 2 + [$m6 getSpacing $m6_strap_width [dbu 10.0]] + [$m6 getWidth] / 2}]
+set clk_track    [dbu [m6_clear_track $spine_mid_y]]
+set clk_keepout  [expr {3 * [$m6 getPitchY]}]
+set row1_ground  [expr {$row1_power + $ground_step}]
+
+proc clear_of {y centers clearance} {
+    foreach center $centers {
+        if {abs($y - $center) < $clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc fabric_slots {y1 y2} {
+    set pitch [$::m4 getPitchY]
+    set rails {}
+    foreach rail $::rails {
+        if {$rail >= [dbu $y1] - $pitch && $rail <= [dbu $y2] + $pitch} {
+            lappend rails $rail
+        }
+    }
+    set slots {}
+    foreach track [lsort -integer $::m4_tracks] {
+        if {$track >= [dbu $y1] && $track <= [dbu $y2] && [clear_of $track $rails $pitch]} {
+            lappend slots [list $track M4]
+        }
+    }
+    foreach track [lsort -integer $::m6_tracks] {
+        if {$track < [dbu $y1] || $track > [dbu $y2] || abs($track - $::clk_track) < $::clk_keepout} {
+            continue
+        }
+        set straps {}
+        foreach origin [list $::row1_power $::row1_ground] {
+            set k [expr {round(double($track - $origin) / $::supply_pitch)}]
+            lappend straps [expr {$origin + $k * $::supply_pitch}]
+        }
+        if {[clear_of $track $straps $::m6_clearance]} {
+            lappend slots [list $track M6]
+        }
+    }
+    return [lsort -integer -index 0 $slots]
+}
+
+# Places the names over the slots, evenly, in the order of the slots.
+proc place_fabric {names slots} {
+    set count [llength $names]
+    if {[llength $slots] < $count} {
+        error "floorplan: [llength $slots] fabric pin tracks for $count pins"
+    }
+    set layers [dict create M4 0 M6 0]
+    set index 0
+    foreach name $names {
+        lassign [lindex $slots [expr {((2 * $index + 1) * [llength $slots]) / (2 * $count)}]] track layer
+        set size [expr {$layer eq "M4" ? $::m4_size : $::m6_size}]
+        place_pin -pin_name $name -layer $layer -location [list [expr {$::pin_depth / 2}] [um $track]] \
+            -pin_size $size -force_to_die_boundary
+        dict incr layers $layer
+        incr index
+    }
+    return $layers
+}
+
+set edge_margin 0.1
 foreach port {0 1} {
     set control [ports_like [list fab${port}_req_valid fab${port}_req_ready fab${port}_req_chan* \
         fab${port}_req_id* fab${port}_req_addr* fab${port}_rd_* fab${port}_rsp_valid fab${port}_rsp_ready \
         fab${port}_rsp_id* fab${port}_rsp_partner fab${port}_rsp_error fab${port}_cpl_*]]
     set data [interleaved [ports_like fab${port}_req_data*] [ports_like fab${port}_rsp_data*]]
     if {$port == 0} {
-        set north [place_west [concat $control $data] $north 1 1]
+        set slots [fabric_slots $north [expr {$row1_y - $edge_margin}]]
     } else {
-        place_west [concat $control $data] [expr {$spine_mid_y - 0.5}] -1 1
+        set slots [lreverse [fabric_slots [expr {$spine_y + $edge_margin}] [expr {$spine_mid_y - 0.5}]]]
     }
+    set layers [place_fabric [concat $control $data] $slots]
+    puts [format "floorplan: fabric port %d, %d pins on M4 and %d on M6, over %d clear tracks" $port \
+        [dict get $layers M4] [dict get $layers M6] [llength $slots]]
 }
 
 # The scan pins start at the south corner, so that the partitions' chains can

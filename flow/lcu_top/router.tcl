@@ -9,10 +9,10 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M6 0.10
 
-# The fabric pins stand on every M4 track within the spine's height, and each
-# wire runs straight on its own track to the port registers at the spine's
-# west end (floorplan 4 and 5.1), so those 2,278 wires need 93% of the M4
-# tracks there, which the 10% margin took from the router: it moved the rest
+# Each fabric pin wire runs straight on its own track to the port registers
+# at the spine's west end (floorplan 4 and 5.1). With all 2,278 on M4 they
+# needed 93% of its tracks there, which the 10% margin took from the router
+# (half of them now stand on M6, run 58): it moved the rest
 # to other layers and pushed the nets at the spine's corners onto the first
 # gcells over the partitions, where the top has no horizontal track (run 50:
 # 4 gcells left after 35 congestion iterations, each one wire). M4 therefore

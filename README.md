@@ -103,7 +103,7 @@ checks and CI.
 
 Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
-the partition's detailed route on this machine and the top's flow on its final views; the
+partition's detailed route on this machine and the top's flow on its final views; the
 top's detailed route (2,790 violations when stopped after ten passes, run 53), ECO, GDS and
 sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; thirteen
