@@ -364,29 +364,30 @@ M4 track (run 41) they spanned 220 um, and the wires from the 1,066 pins beyond 
 climbed the arm's east edge, where the global route overflowed. On every M4 track (runs 44
 to 56) they fitted, but each M5 strap of the grid has an M2 to M5 via stack on every rail
 that it crosses, whose M4 pads block the tracks next to the rails. The detailed router then
-left 2,446 violations along the west edge and 7,367 between the edge and the port regions
+left 2,446 violations along the west edge and 7,367 from there to 70 um into the spine
 after two passes (run 56), most of them M4 shorts and end-of-line keep-outs at those pads.
 
 An M4 pin therefore stands only on a track at least one M4 pitch (48 nm) from every rail, so
 that its wire passes every pad at the minimum spacing, and the remaining pins stand on M6
 tracks that keep the wide-metal spacing (72 nm) from the top's M6 straps and three tracks
 from ``clk``. Each port spreads its pins evenly over the clear tracks of its half of the
-spine, in the order given below. Run 58 has 1,619 clear tracks in port 0's half and 1,620
+spine, in the order given below. Run 60 has 1,621 clear tracks in port 0's half and 1,620
 in port 1's, and places 569 and 568 pins on M4 and 570 and 571 on M6, which fills 70% of
 them. The global router still keeps M4's whole capacity from the west edge to 40 um into the
 spine and between the rows, and a margin of 10% everywhere else. With the 10% margin there
 too, the router moved the wires that did not fit to other layers and pushed the nets at the
 spine's corners onto the first gcells over the partitions, where the top has no horizontal
 track (run 50: 151 gcells at the 5th congestion iteration and 29 at the 15th; run 52 with
-the whole capacity: 24 and 1). The other west pins stand on every second M4 track,
-96 nm apart, except the clocks. Port 0 runs north from the spine's middle (y = 239.36 um) and port 1 south, each
+the whole capacity: 24 and 1). The other west pins, except the clocks, stand on every clear
+M4 track, so their wires pass the pads too. Before run 60 they stood on every second M4 track,
+and 124 of them lay within one pitch of a rail. Port 0 runs north from the spine's middle (y = 239.36 um) and port 1 south, each
 beside the half of the spine that leads to its partitions. Within a port the narrow pins come first
 (handshakes, IDs, addresses, the read request and completion channels), then the request and
 response data buses bit by bit. Scan starts at the south corner, pin n carrying
 ``scan_in[n/2]`` for even n and ``scan_out[(n-1)/2]`` for odd n, and the AHB port takes the
 north end. The
 clock pins ``clk`` and ``hclk`` are on M6, the top's clock layer, on the track midway between
-two straps of the top's M6 grid. The bands of run 58 are listed below from north to south.
+two straps of the top's M6 grid. The bands of run 60 are listed below from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +400,7 @@ two straps of the top's M6 grid. The bands of run 58 are listed below from north
    * - ``ahb_*``
      - 87
      - M4
-     - 472.33 to 480.59
+     - 472.33 to 478.52
    * - ``hclk``
      - 1
      - M6
@@ -407,11 +408,11 @@ two straps of the top's M6 grid. The bands of run 58 are listed below from north
    * - ``fab0_*``
      - 569 and 570
      - M4 and M6
-     - 240.08 to 297.95
+     - 239.96 to 297.95
    * - ``rst_n``, ``scan_en``
      - 2
      - M4
-     - 239.87 to 239.96
+     - 239.87 and 239.92
    * - ``clk``
      - 1
      - M6
@@ -420,10 +421,10 @@ two straps of the top's M6 grid. The bands of run 58 are listed below from north
      - 568 and 571
      - M4 and M6
      - 180.73 to 238.81
-   * - ``scan_in*``, ``scan_out*`` (run 33)
+   * - ``scan_in*``, ``scan_out*``
      - 282
      - M4
-     - 0.54 to 27.52
+     - 0.59 to 20.84
    * - Total
      - 2,651
      -

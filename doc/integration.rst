@@ -85,10 +85,11 @@ deeper notch needs a new outline.
 ======
 
 Every signal pin of the top is on its west or its south edge. The bands are given below from
-north to south, as the top's floorplan of run 58 places them. The fabric ports' pins stand
-within the spine's height on M4 tracks at least 48 nm from every rail and on M6 tracks clear
-of the top's M6 straps, spread evenly over those tracks. The other west pins stand on every
-second M4 track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
+north to south, as the top's floorplan of run 60 places them. Every west pin on M4 stands on a
+track at least 48 nm from every rail. The fabric ports' pins stand within the spine's height
+on those tracks and on M6 tracks clear of the top's M6 straps, spread evenly over both. The
+other west pins stand on consecutive clear M4 tracks, the clocks on M6, and every pin is
+0.2 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,7 @@ second M4 track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
      - west
      - M4
      - 87
-     - y 472.33 to 480.59
+     - y 472.33 to 478.52
    * - ``hclk``
      - west
      - M6
@@ -113,12 +114,12 @@ second M4 track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
      - west
      - M4 and M6
      - 569 and 570
-     - y 240.08 to 297.95
+     - y 239.96 to 297.95
    * - ``rst_n``, ``scan_en``
      - west
      - M4
      - 2
-     - y 239.87 and 239.96
+     - y 239.87 and 239.92
    * - ``clk``
      - west
      - M6
@@ -133,7 +134,7 @@ second M4 track (96 nm apart), the clocks on M6, and every pin is 0.2 um deep.
      - west
      - M4
      - 282
-     - y 0.54 to 27.52 (run 33), ``scan_in[n]`` and ``scan_out[n]`` side by side in index order
+     - y 0.59 to 20.84, ``scan_in[n]`` and ``scan_out[n]`` side by side in index order
    * - ``sch0_*`` and ``sch3_*``
      - south
      - M7

@@ -1552,12 +1552,12 @@ of its M2, M4 and M6 tracks against the 35% that set it (8.8). With a 30-row str
 route's overflow fell to 404 gcells at the 5th iteration and 3 at the 45th (run 28); the
 32-row strip is run 29.
 
-The scan pins stand at the south end of the west edge, from y = 0.54 um at its south corner
-to 27.52 um, in the order of their index, so the top's own chains come last. A partition's
-chain can reach its partition up the west arm and along the spine, or along the south strip
-and over row 0 on M7 beside its column's links. For the 85 pins beside the strip the two
-paths are equally long, and for a pin at height y above the strip the second is longer by
-2(y - 8.64) um, at most 38 um. Placed next to port 1 (y = 98 to 125 um), the 240 chain wires
+The scan pins stand at the south end of the west edge, from y = 0.59 um at its south corner
+to 20.84 um (run 60), in the order of their index, so the top's own chains come last. A
+partition's chain can reach its partition up the west arm and along the spine, or along the
+south strip and over row 0 on M7 beside its column's links. For the 112 pins beside the strip
+the two paths are equally long, and for a pin at height y above the strip the second is longer
+by 2(y - 8.64) um, at most 25 um. Placed next to port 1 (y = 98 to 125 um), the 240 chain wires
 had the mouth alone, and the global route's congestion iterations sent 115 nets of the mouth
 more than 50 um outside their pins' box, through the strip and the channels (run 31). From
 the south corner, 149 chain nets took the strip and 28 the mouth, the route ended with no

@@ -365,12 +365,12 @@ make_region ahb $cells 0 [expr {$notch_y + $halo}] [expr {$arm_width - $halo}] $
 # the wires from the pins beyond the mouth overflowed the arm's east edge
 # (run 41). On every M4 track, the wires met the M4 pads of the supply stacks
 # from M2 to M5, which stand on every rail under each M5 strap, and the
-# detailed router left 2,446 violations along the edge and 7,367 between the
-# edge and the port regions after two passes (run 56). An M4 pin therefore
+# detailed router left 2,446 violations along the edge and 7,367 from there
+# to 70 um into the spine after two passes (run 56). An M4 pin therefore
 # stands only on a track at least one pitch from every rail, so its wire runs
 # straight past the pads, and the rest of the pins go to M6 tracks clear of
-# the top's M6 straps. The other pins stand on every second M4 track. The
-# clock pins are on M6, halfway between two supply straps of the top's M6
+# the top's M6 straps. The other west pins stand on the clear M4 tracks as
+# well, one a track. The clock pins are on M6, halfway between two supply straps of the top's M6
 # grid, which follows the pins of row 1. From the middle of the spine, port 0
 # runs north and port 1 south, each with its handshake, header and address
 # bits first and then the two data buses bit by bit. Scan takes the south end
@@ -401,10 +401,33 @@ set pin_depth 0.2
 set m4_size   [list $pin_depth [um [[$tech findLayer M4] getWidth]]]
 set m6_size   [list $pin_depth [um [[$tech findLayer M6] getWidth]]]
 
-# Places the names on every step-th M4 track from y outward (direction 1 is
-# north), and returns the next free track position.
-proc place_west {names y direction {step 2}} {
-    set tracks [lsort -integer $::m4_tracks]
+# M4 tracks at least one pitch from every rail. The M2 to M5 supply stacks
+# put an M4 pad on every rail under each M5 strap, so a pin wire on any other
+# track would meet one a strap (run 56).
+set rails {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rails [$box yMin] [$box yMax]
+}
+set rails [lsort -integer -unique $rails]
+set m4_pitch [[$tech findLayer M4] getPitchY]
+set m4_clear {}
+set rail_index 0
+foreach track [lsort -integer $m4_tracks] {
+    while {$rail_index < [llength $rails] - 1 && [lindex $rails [expr {$rail_index + 1}]] <= $track} {
+        incr rail_index
+    }
+    set below [lindex $rails $rail_index]
+    set above [lindex $rails [expr {min($rail_index + 1, [llength $rails] - 1)}]]
+    if {abs($track - $below) >= $m4_pitch && abs($above - $track) >= $m4_pitch} {
+        lappend m4_clear $track
+    }
+}
+
+# Places the names on every step-th clear M4 track from y outward (direction
+# 1 is north), and returns the next free track position.
+proc place_west {names y direction {step 1}} {
+    set tracks $::m4_clear
     if {$direction < 0} {
         set tracks [lreverse $tracks]
     }
@@ -444,13 +467,6 @@ set north [place_west {rst_n scan_en} [expr {$spine_mid_y + 0.5}] 1]
 # Fabric pin tracks
 set m4       [$tech findLayer M4]
 set m6       [$tech findLayer M6]
-set rails    {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rails [$box yMin] [$box yMax]
-}
-set rails [lsort -integer -unique $rails]
-
 set m6_strap_width 0
 foreach pin [$partition getMTerms] {
     if {[$pin getName] eq "VDD"} {
@@ -473,16 +489,9 @@ proc clear_of {y centers clearance} {
 }
 
 proc fabric_slots {y1 y2} {
-    set pitch [$::m4 getPitchY]
-    set rails {}
-    foreach rail $::rails {
-        if {$rail >= [dbu $y1] - $pitch && $rail <= [dbu $y2] + $pitch} {
-            lappend rails $rail
-        }
-    }
     set slots {}
-    foreach track [lsort -integer $::m4_tracks] {
-        if {$track >= [dbu $y1] && $track <= [dbu $y2] && [clear_of $track $rails $pitch]} {
+    foreach track $::m4_clear {
+        if {$track >= [dbu $y1] && $track <= [dbu $y2]} {
             lappend slots [list $track M4]
         }
     }

@@ -155,7 +155,7 @@ pdngen -failed_via_report $build/pdn_failed_vias.rpt
 # a single M7 strap: short pads one pitch apart left line ends beside both
 # neighbouring tracks, and the detailed router broke end-of-line keep-out and
 # shorted the links over row 0 on them (run 56: 2,237 violations over row 0
-# after two passes, 807 of them M7 keep-outs at supply pads).
+# after two passes, 801 of them M7 keep-outs at supply pads).
 set m7          [$tech findLayer M7]
 set m7_pitch    [$m7 getPitchX]
 set m7_blocked  [m7_blocked_tracks]
