@@ -1093,15 +1093,15 @@ below.
        track: the top's M7 pins keep off them (the power script stops otherwise), and the
        partitions have no pin above M6. With the straps the track is a fixed obstruction that
        the global router counts (M7 capacity 4,355,599 against 5,116,991).
-     - run 60, detailed route
+     - the top's next detailed route
    * - R14-2
      - The rail rule covered only the fabric pins. 95 of the 282 scan pins and 29 of the 87
        AHB pins stood within 48 nm of a rail, beside the same pads.
      - medium
-     - Fixed. Every west M4 pin stands on a clear track. A count on run 60's floorplan script
+     - Fixed. Every west M4 pin stands on a clear track. A count on run 61's floorplan
        found none of the 1,508 west M4 pins within 48 nm of a rail. The scan pins now span
        y = 0.59 to 20.84 um and the AHB pins 472.33 to 478.52 um.
-     - run 60
+     - run 61
    * - R14-3
      - Neither change has had a detailed route, and 8,487 of run 56's violations after two
        passes lie where neither change acts.
@@ -1110,23 +1110,25 @@ below.
        and the violations of the spine east of 70 um were not examined further. Run 53's
        table after ten passes (M4 1,253, M3 526, M2 279, V3 250, M7 213) is the figure to
        beat.
-     - run 60, detailed route
+     - the top's next detailed route
    * - R14-4
      - Run 58 misses setup by 36.5 ps (TNS -2.67 ns) after its repair on the global routes,
        on paths from ``fab1_rsp_ready``, whose pin the change moved.
      - medium
      - Open. The ready pins stand among the narrow pins at the spine's middle in both plans.
        The path's cost is a chain of two BUFx10 of fanout 77 and 78 and a capture clock 56 ps
-       before the port's launch reference. Placing each ready pin in the middle of the band
-       of its data registers is one remedy, not yet tried.
-     - run 60
+       before the port's launch reference. Run 60 placed each ready pin in the middle of the
+       band of its data registers and was not kept: the buffer took 111 ps instead of 165 ps,
+       but the capture clock came 70 ps early and the path stayed at -27.8 ps. The clock
+       spread of the top's own registers is the cause left (``clock_tree`` in the pending list).
+     - runs 60 and 61
    * - R14-5
      - The record's 14 mV for 2% assumes 0.7 V, and the requirements name 0.63 V.
      - medium
      - Fixed in the record, which now takes 12.6 mV (2% of 0.63 V), the lower reading. The
        hand estimate of the halved stacks (about 0.4 mV) is small beside either. The limit
        files give percentages, which sign-off applies at its own power corner.
-     - run 60, sign-off static IR
+     - the top's sign-off static IR
    * - R14-6
      - The M8 to M9 via arrays use a cut pitch of 0.114 um where the kit's cut spacing would
        allow 0.097 um, so each crossing has about 26% fewer cuts.

@@ -371,7 +371,7 @@ An M4 pin therefore stands only on a track at least one M4 pitch (48 nm) from ev
 that its wire passes every pad at the minimum spacing, and the remaining pins stand on M6
 tracks that keep the wide-metal spacing (72 nm) from the top's M6 straps and three tracks
 from ``clk``. Each port spreads its pins evenly over the clear tracks of its half of the
-spine, in the order given below. Run 60 has 1,621 clear tracks in port 0's half and 1,620
+spine, in the order given below. Run 61 has 1,621 clear tracks in port 0's half and 1,620
 in port 1's, and places 569 and 568 pins on M4 and 570 and 571 on M6, which fills 70% of
 them. The global router still keeps M4's whole capacity from the west edge to 40 um into the
 spine and between the rows, and a margin of 10% everywhere else. With the 10% margin there
@@ -379,7 +379,7 @@ too, the router moved the wires that did not fit to other layers and pushed the 
 spine's corners onto the first gcells over the partitions, where the top has no horizontal
 track (run 50: 151 gcells at the 5th congestion iteration and 29 at the 15th; run 52 with
 the whole capacity: 24 and 1). The other west pins, except the clocks, stand on every clear
-M4 track, so their wires pass the pads too. Before run 60 they stood on every second M4 track,
+M4 track, so their wires pass the pads too. Before run 61 they stood on every second M4 track,
 and 124 of them lay within one pitch of a rail. Port 0 runs north from the spine's middle (y = 239.36 um) and port 1 south, each
 beside the half of the spine that leads to its partitions. Within a port the narrow pins come first
 (handshakes, IDs, addresses, the read request and completion channels), then the request and
@@ -387,7 +387,7 @@ response data buses bit by bit. Scan starts at the south corner, pin n carrying
 ``scan_in[n/2]`` for even n and ``scan_out[(n-1)/2]`` for odd n, and the AHB port takes the
 north end. The
 clock pins ``clk`` and ``hclk`` are on M6, the top's clock layer, on the track midway between
-two straps of the top's M6 grid. The bands of run 60 are listed below from north to south.
+two straps of the top's M6 grid. The bands of run 61 are listed below from north to south.
 
 .. list-table::
    :header-rows: 1

@@ -85,7 +85,7 @@ deeper notch needs a new outline.
 ======
 
 Every signal pin of the top is on its west or its south edge. The bands are given below from
-north to south, as the top's floorplan of run 60 places them. Every west pin on M4 stands on a
+north to south, as the top's floorplan of run 61 places them. Every west pin on M4 stands on a
 track at least 48 nm from every rail. The fabric ports' pins stand within the spine's height
 on those tracks and on M6 tracks clear of the top's M6 straps, spread evenly over both. The
 other west pins stand on consecutive clear M4 tracks, the clocks on M6, and every pin is

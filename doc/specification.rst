@@ -1553,7 +1553,7 @@ route's overflow fell to 404 gcells at the 5th iteration and 3 at the 45th (run 
 32-row strip is run 29.
 
 The scan pins stand at the south end of the west edge, from y = 0.59 um at its south corner
-to 20.84 um (run 60), in the order of their index, so the top's own chains come last. A
+to 20.84 um (run 61), in the order of their index, so the top's own chains come last. A
 partition's chain can reach its partition up the west arm and along the spine, or along the
 south strip and over row 0 on M7 beside its column's links. For the 112 pins beside the strip
 the two paths are equally long, and for a pin at height y above the strip the second is longer

@@ -105,6 +105,20 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 55     lcu_top      repair       -21.6     -0.09      +8.1      -         -        256,878 die  44_top_fabric_pins_port_regions.rst
 55     lcu_top      groute       -128.4    -6.58      -17.8     0         -        256,878 die  44_top_fabric_pins_port_regions.rst
 55     lcu_top      groute rep   -32.5     -0.09      +3.8      0         -        256,878 die  44_top_fabric_pins_port_regions.rst
+56     lcu_top      route p1     -         -          -         -         20,537   256,878 die  56_top_supply_straps_fabric_pins.rst
+57     lcu_top      groute       -134.6    -7.66      -34.4     0         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+57     lcu_top      groute rep   -22.8     -0.06      +3.7      0         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+58     lcu_top      repair       +0.1      0.00       +8.0      -         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+58     lcu_top      groute       -197.7    -17.92     -19.6     0         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+58     lcu_top      groute rep   -36.5     -2.67      +1.7      0         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+59     lcu_channel  groute rep   +4.0      -          +1.4      0         -        28,420 die   56_top_supply_straps_fabric_pins.rst
+59     lcu_channel  route        -         -          -         -         0        28,420 die   56_top_supply_straps_fabric_pins.rst
+59     lcu_channel  eco          -0.4      -          +3.4      -         -        28,420 die   56_top_supply_straps_fabric_pins.rst
+59     lcu_channel  eco route    +5.9      -          +1.5      -         0        28,420 die   56_top_supply_straps_fabric_pins.rst
+59     lcu_channel  final        +5.6      -          +1.8      -         0        28,420 die   56_top_supply_straps_fabric_pins.rst
+60     lcu_top      repair       -6.2      -0.03      +5.2      -         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+60     lcu_top      groute rep   -27.8     -1.73      -3.0      0         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+61     lcu_top      repair       +4.9      0.00       +7.3      -         -        256,878 die  56_top_supply_straps_fabric_pins.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -147,3 +161,10 @@ and gave its figures again, and run 55 is run 53 from its tree database on the c
 scripts. Run 53's route row is the router's count after its tenth pass (p9), when it was
 stopped. Run 51's and run 52's global routes were stopped or not valid and are described in
 their record.
+Run 56 is run 55's global route routed again in detail and stopped after its second pass
+(p1, the router counting from 0). Run 57 is run 55's repair database with the supply straps
+on M7, and run 58 the top from its floorplan with the straps and the fabric pins on M4 and
+M6; both read the partition's timing views of its global route stage. Run 59 is the partition made
+again from its repair stage (flow figures, no sign-off verdict), run 60 run 58 with the
+ready pins in the middle of their band (not kept), and run 61 the top on run 59's final views,
+cut off with the host during its global route.

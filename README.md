@@ -33,26 +33,33 @@ ceiling of 78,000, worst slew 0.3189 ns at FF against 0.32, clock pin slew 47.1 
 0.76%. Its hand-off views read back in plain OpenSTA with the same slacks. Its routed
 layout is `runs/lcu_channel_routed.png`.
 
-On a new machine this session, the partition was built again from synthesis to its global
-route (run 49: setup +4.0 ps and hold +1.4 ps after the repair on the global routes), but its
-detailed route was stopped by the host's memory in its third pass while three top runs ran
-beside it, so its final database and timing views were not made again here. Its sign-off
-stands on run 30.
+On the current machine the partition was built again from synthesis (runs 49 and 59). Run 59
+(`make lcu_channel-final abstract` at commit d848cb5, whose partition inputs later commits
+leave unchanged) routed it with no violation after six passes, repaired it by its ECO stage
+and routed it again, and wrote its final database and timing views, with the flow's final figures of run 30
+(+5.64 ps setup, +1.76 ps hold). Its sign-off run was cut off when the host shut down,
+after its lvs, grid and gatesim checks had passed, and gave no verdict. Run 62 makes the
+partition again from synthesis on the replacement host.
 
 The top is not signed off. Runs 44 to 55 (`runs/44_top_fabric_pins_port_regions.rst`) put
-the fabric pins on every M4 track within the spine's height, the port logic in regions at the
-spine's west end, the ports' read data and completion registers without clock gates, the
-request links' valid and last in registers of their own, and the counter read's selects in
-registers beside each partition and at the end. The global router keeps M4's whole capacity
-at the spine's west end, where the fabric wires take 93% of its tracks, and the fabric's ready
-and valid nets take no hold buffer. Run 53 (commit 8bf0789, with the partition's timing views
-from its global route stage, since its final ones were not made again) ended its congestion
-iterations with no overflow and its repair on the global routes at -27.3 ps of setup and
-+3.8 ps of hold, within the 47 ps that the closure plan asks before a detailed route. Run 55
-repeated it on the committed scripts of commit 440090b (-32.5 ps, no overflow). Run 53's
-detailed route, the top's first since run 16, fell from 59,038 violations after its first
-pass to 2,790 after its tenth, about 4% a pass at the end, and was stopped there without a
-database. The top's sign-off figures below are those of run 16, whose layout carries older
+the fabric pins within the spine's height, the port logic in regions at the spine's west end,
+the ports' read data and completion registers without clock gates, the request links' valid
+and last in registers of their own, and the counter read's selects in registers beside each
+partition and at the end. Run 53's detailed route then fell from 59,038 violations after its
+first pass to 2,790 after its tenth, about 4% a pass at the end, and was stopped. Runs 56 to
+60 (`runs/56_top_supply_straps_fabric_pins.rst`) found two causes in the violations after two
+passes of run 56: the M4 pads of the M2 to M5 supply stacks under each M5 strap, which the
+fabric wires met on every M4 track, and the short M7 pads of the M6 to M8 stacks, beside which
+the scheduler links over row 0 broke end-of-line keep-out. Every west M4 pin now stands on a
+track at least one pitch from every rail, half of the fabric pins stand on M6, and the stacks
+of one net on one M7 track are joined by one M7 strap. Run 58 (partition views of its global
+route stage) ended its global route with no overflow and its repair on the global routes at
+-36.5 ps of setup and +1.7 ps of hold with SS and FF in one session (-19.1 ps with SS alone),
+on the fabric's read data ready into the port's read data registers, whose clock comes 56 to
+70 ps before the port's launch reference. Run 61, the same floorplan from commit 85e4fd4 on
+the partition's final views, was cut off with the host after its repair stage (+4.85 ps
+setup, +7.32 ps hold, no negative slack). Neither change has had a detailed route
+yet. The top's sign-off figures below are those of run 16, whose layout carries older
 RTL. Each figure names its run (`runs/index.rst`).
 
 
@@ -89,7 +96,7 @@ names the run of each. Bench, coverage and mutant figures come from
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), with the four port channels; the design
-review table with eight reviews and the model check, and both Murphi models run again on the
+review table with fourteen reviews and the model check, and both Murphi models run again on the
 split channels (`make model`); the whole RTL at full size; the self-checking testbench with
 twelve runs, including same-cycle reads and writes of one line and one pair, a read held
 under a stream of writes to its pair, and read data held at the port for 600 cycles;
