@@ -138,7 +138,7 @@ build/$(1)/repair.odb: build/$(1)/repair.stamp build/$(1)/cts.odb
 	  $(OPENROAD) -log build/$(1)/repair.log $$(call stage_script,$(1),repair)
 
 build/$(1)/groute.stamp: build/$(1)/repair.stamp FORCE
-	$$(call stamp,$$< $(FLOW_COMMON) $$(call stage_script,$(1),groute) $$(wildcard flow/$(1)/groute_repair.tcl flow/$(1)/router.tcl flow/$(1)/hold_marks.tcl),$(REPAIR_CORNERS))
+	$$(call stamp,$$< $(FLOW_COMMON) $$(call stage_script,$(1),groute) $$(wildcard flow/$(1)/groute_repair.tcl flow/$(1)/router.tcl flow/$(1)/hold_marks.tcl flow/$(1)/port_clock.tcl),$(REPAIR_CORNERS))
 
 build/$(1)/groute.odb: build/$(1)/groute.stamp build/$(1)/repair.odb
 	LEVEL=$(1) BUILD=build/$(1) CORNERS="$(REPAIR_CORNERS)" \

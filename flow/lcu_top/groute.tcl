@@ -33,5 +33,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ----------------------------------------------------------------------------
+# Fabric input registers after the mean
+# ----------------------------------------------------------------------------
+# The delay buffers change the clock nets, so they are routed here and the
+# repair session times them afresh. In this session the estimator refused
+# the edited routes (EST-0104).
+source flow/lcu_top/port_clock.tcl
+balance_port_clocks 20 [[ord::get_db] findMaster BUFx4_ASAP7_75t_$main_flavour] 3 -global_routing
+
 restore_kept_tracks
 write_db $build/groute_raw.odb
