@@ -1115,13 +1115,16 @@ below.
      - Run 58 misses setup by 36.5 ps (TNS -2.67 ns) after its repair on the global routes,
        on paths from ``fab1_rsp_ready``, whose pin the change moved.
      - medium
-     - Open. The ready pins stand among the narrow pins at the spine's middle in both plans.
+     - Fixed in part. The ready pins stand among the narrow pins at the spine's middle in both plans.
        The path's cost is a chain of two BUFx10 of fanout 77 and 78 and a capture clock 56 ps
        before the port's launch reference. Run 60 placed each ready pin in the middle of the
        band of its data registers and was not kept: the buffer took 111 ps instead of 165 ps,
-       but the capture clock came 70 ps early and the path stayed at -27.8 ps. The clock
-       spread of the top's own registers is the cause left (``clock_tree`` in the pending list).
-     - runs 60 and 61
+       but the capture clock came 70 ps early and the path stayed at -27.8 ps. Run 64 then
+       divided the early capture into the 5% early derate of the capture clock and the tree's
+       spread (the fabric input registers 18.6 ps before to 14.8 ps after the mean), and the
+       global route stage now clocks those registers about 20 ps after the mean. The ready
+       paths are not among run 67's twenty worst endpoints, and it ends at -3.3 ps on another path.
+     - runs 60, 64, 65 and 67
    * - R14-5
      - The record's 14 mV for 2% assumes 0.7 V, and the requirements name 0.63 V.
      - medium

@@ -850,6 +850,14 @@ delays them by about one gate delay and a leaf net, and gated and free registers
 clocked together (medians within 2 ps at SS and FF in the partition, and within 8 ps at the
 top at SS).
 
+The top's fabric input registers are clocked about 20 ps after the mean arrival of the top's
+registers. Their input delay counts from that mean, but a setup check captures at the early
+arrival, 5% below it. Once the global routes are made, a delay buffer (BUFx4, about 28 ps at
+SS) goes ahead of each leaf driver of those registers for every step by which their median
+lies below 20 ps after the mean, at most three. Run 67 put 131 such buffers on 161 leaf
+drivers and moved the registers from -17.8 to 34.9 ps about the mean to -0.4 to 41.7 ps,
+inside the port register window of 5% of the period (46.9 ps).
+
 The clock budget is given below. The partition's rows count from its clock pin and every other
 row from the top's clock port. The budgets add up to the flat limits of 600 ps insertion and
 100 ps skew. The pin arrival and the partition's insertion share the 600 ps. The top's

@@ -119,6 +119,20 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 60     lcu_top      repair       -6.2      -0.03      +5.2      -         -        256,878 die  56_top_supply_straps_fabric_pins.rst
 60     lcu_top      groute rep   -27.8     -1.73      -3.0      0         -        256,878 die  56_top_supply_straps_fabric_pins.rst
 61     lcu_top      repair       +4.9      0.00       +7.3      -         -        256,878 die  56_top_supply_straps_fabric_pins.rst
+62     lcu_channel  route        -         -          -         -         0        28,420 die   62_partition_again_port_clocks.rst
+62     lcu_channel  eco          -0.4      -          +3.4      -         -        28,420 die   62_partition_again_port_clocks.rst
+62     lcu_channel  eco route    +5.9      -          +1.5      -         0        28,420 die   62_partition_again_port_clocks.rst
+62     lcu_channel  final        +5.6      0          +1.8      -         0        28,420 die   62_partition_again_port_clocks.rst
+63     lcu_channel  sign-off     +5.6      0          +1.8      0         0        28,420 die   62_partition_again_port_clocks.rst
+64     lcu_top      repair       -17.5     -0.19      +7.0      -         -        256,878 die  62_partition_again_port_clocks.rst
+64     lcu_top      groute       -173.1    -8.39      -33.6     0         -        256,878 die  62_partition_again_port_clocks.rst
+64     lcu_top      groute rep   -27.3     -0.10      +0.2      0         -        256,878 die  62_partition_again_port_clocks.rst
+65     lcu_top      groute       -114.7    -1.72      -         0         -        256,878 die  62_partition_again_port_clocks.rst
+65     lcu_top      groute rep   -8.8      -0.02      +5.1      0         -        256,878 die  62_partition_again_port_clocks.rst
+66     lcu_top      route p0     -         -          -         -         58,139*  256,878 die  62_partition_again_port_clocks.rst
+67     lcu_top      repair       +4.9      0.00       +7.3      -         -        256,878 die  62_partition_again_port_clocks.rst
+67     lcu_top      groute       -187.1    -4.19      -34.6     0         -        256,878 die  62_partition_again_port_clocks.rst
+67     lcu_top      groute rep   -3.3      -0.005     -2.2      0         -        256,878 die  62_partition_again_port_clocks.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -168,3 +182,8 @@ M6; both read the partition's timing views of its global route stage. Run 59 is 
 again from its repair stage (flow figures, no sign-off verdict), run 60 run 58 with the
 ready pins in the middle of their band (not kept), and run 61 the top on run 59's final views,
 cut off with the host during its global route.
+Run 62 is the partition made again from synthesis on the current host, equal in every flow
+figure to run 59, and run 63 its sign-off. Runs 64 and 65 are the top in a separate work tree
+with the partition's placement and global route views, run 65 with the fabric input registers
+clocked after the mean. Run 66's count (*) is the router's at 80% of its first pass, when the
+host's memory stopped it. Run 67 is the committed flow of the top on run 62's final views.

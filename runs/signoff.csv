@@ -22,7 +22,7 @@ lcu_channel,exceptions,7
 lcu_channel,hold_slack_ns,0.001756
 lcu_channel,max_delays_ns,0.938
 lcu_channel,period_ns,0.938
-lcu_channel,power_mw,36.6072
+lcu_channel,power_mw,36.6069
 lcu_channel,setup_slack_ns,0.005639
 lcu_channel,synth_cells,81746
 lcu_channel,timed_endpoints,77676

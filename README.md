@@ -23,23 +23,18 @@ rose from 0.649 to 0.792 beats a cycle against the goal of 0.95: plain lines mov
 cycle each way, and what holds compressed pairs is the odd slot replays on the scheduler link
 when the scheduler returns an odd slot before its even one.
 
-The partition is signed off: `SIGNOFF PASS lcu_channel` with 28 checks, on the layout of
-run 26 with its final stage made again at commit 211654e (run 30,
-`runs/30_partition_signoff_top_scan_pins.rst`). That layout was routed with no violation,
-repaired by its ECO stage on the routed database and routed again whole, and its final stage
-moves the one driver of the scan enable pins that were left near the slew limit to its SLVT
-flavour before it writes the database. Setup +5.6 ps, hold +1.8 ps, 77,934 cells under the
-ceiling of 78,000, worst slew 0.3189 ns at FF against 0.32, clock pin slew 47.1 ps, IR drop
-0.76%. Its hand-off views read back in plain OpenSTA with the same slacks. Its routed
-layout is `runs/lcu_channel_routed.png`.
-
-On the current machine the partition was built again from synthesis (runs 49 and 59). Run 59
-(`make lcu_channel-final abstract` at commit d848cb5, whose partition inputs later commits
-leave unchanged) routed it with no violation after six passes, repaired it by its ECO stage
-and routed it again, and wrote its final database and timing views, with the flow's final figures of run 30
-(+5.64 ps setup, +1.76 ps hold). Its sign-off run was cut off when the host shut down,
-after its lvs, grid and gatesim checks had passed, and gave no verdict. Run 62 makes the
-partition again from synthesis on the replacement host.
+The partition is signed off: `SIGNOFF PASS lcu_channel` with 28 checks (run 63,
+`runs/62_partition_again_port_clocks.rst`), on the layout that `make lcu_channel-final
+abstract` built from synthesis at commit 1ecfd21 on the current host (run 62). That layout was
+routed with no violation after six passes, repaired by its ECO stage on the routed database and
+routed again whole with no violation after eight, and its final stage moves the one driver of
+the scan enable pins that were left near the slew limit to its SLVT flavour before it writes
+the database. Setup +5.6 ps, hold +1.8 ps, IR drop 0.76%, every recorded figure as in the
+earlier sign-off of the same RTL (run 30, commit 211654e), where the size check counted 77,934
+cells under the ceiling of 78,000, worst slew 0.3189 ns at FF against 0.32 and clock pin slew
+47.1 ps. Its hand-off views read back in plain OpenSTA with the same slacks (run 30). Its
+routed layout is `runs/lcu_channel_routed.png`. The chip-rule script still counts 773 trunk
+shapes off M5 and M6 on it.
 
 The top is not signed off. Runs 44 to 55 (`runs/44_top_fabric_pins_port_regions.rst`) put
 the fabric pins within the spine's height, the port logic in regions at the spine's west end,
@@ -52,14 +47,17 @@ passes of run 56: the M4 pads of the M2 to M5 supply stacks under each M5 strap,
 fabric wires met on every M4 track, and the short M7 pads of the M6 to M8 stacks, beside which
 the scheduler links over row 0 broke end-of-line keep-out. Every west M4 pin now stands on a
 track at least one pitch from every rail, half of the fabric pins stand on M6, and the stacks
-of one net on one M7 track are joined by one M7 strap. Run 58 (partition views of its global
-route stage) ended its global route with no overflow and its repair on the global routes at
--36.5 ps of setup and +1.7 ps of hold with SS and FF in one session (-19.1 ps with SS alone),
-on the fabric's read data ready into the port's read data registers, whose clock comes 56 to
-70 ps before the port's launch reference. Run 61, the same floorplan from commit 85e4fd4 on
-the partition's final views, was cut off with the host after its repair stage (+4.85 ps
-setup, +7.32 ps hold, no negative slack). Neither change has had a detailed route
-yet. The top's sign-off figures below are those of run 16, whose layout carries older
+of one net on one M7 track are joined by one M7 strap. Runs 62 to 67
+(`runs/62_partition_again_port_clocks.rst`) showed that the fabric input registers, whose
+input delay counts from the mean clock arrival, lose the 5% early derate of their capture
+clock and up to 19 ps of the tree's spread, so the global route stage now puts delay buffers
+ahead of their leaf drivers until their median lies about 20 ps after the mean. With that
+step, the committed flow on the partition's final views (run 67, commit 2e0a1c4) ends its
+global route with no overflow and its repair on the global routes at -3.3 ps of setup (TNS
+-4.9 ps, on the configuration's compression enable into `u_chan5`) and -2.2 ps of hold, which
+the legalisation at the end of the stage leaves. The first detailed route of the new plan
+(run 66) was stopped by the host's memory in its first pass, beside the partition's sign-off.
+The top's sign-off figures below are those of run 16, whose layout carries older
 RTL. Each figure names its run (`runs/index.rst`).
 
 
@@ -73,11 +71,11 @@ names the run of each. Bench, coverage and mutant figures come from
 |---|---|---|---|---|
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,748 after synthesis (run 49); 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 30 | met (ceiling) |
 | Top cells | 15,000 estimate (ceiling 30,000) | 36,485 after synthesis (commit 276bfb0) | 53 | estimate missed, ceiling to be judged by the size check |
-| Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off) | 30 | met |
-| Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 30 | met |
-| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC and LVS pass in sign-off; worst slew 0.3189 ns at FF | 30 | met |
-| Setup, top, SS with OCV | 0 ps | -21.6 ps at the repair stage and -27.3 ps after the repair on the global routes, with the partition's views of its global route stage (run 53, commit 8bf0789); sign-off on older RTL: -681 ps at the response merge (run 16) | 53, 16 | open |
-| Top routing, LVS, DRC | clean | global route with no overflow (run 53); detailed route stopped after ten passes with 2,790 violations (run 53); two router passes on older RTL left 213,324 violations (run 16) | 53, 16 | open |
+| Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off) | 63 | met |
+| Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 63 | met |
+| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS and slew pass in sign-off (run 63); worst slew 0.3189 ns at FF (run 30) | 63, 30 | met |
+| Setup, top, SS with OCV | 0 ps | +4.9 ps at the repair stage and -3.3 ps (TNS -4.9 ps, hold -2.2 ps) after the repair on the global routes, on the partition's final views (run 67, commit 2e0a1c4); sign-off on older RTL: -681 ps at the response merge (run 16) | 67, 16 | open |
+| Top routing, LVS, DRC | clean | global route with no overflow (run 67); on the old plan the detailed route was stopped after ten passes with 2,790 violations (run 53); the first detailed route of the current plan was stopped by memory in its first pass (run 66); two router passes on older RTL left 213,324 violations (run 16) | 67, 66, 53, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
@@ -89,8 +87,8 @@ names the run of each. Bench, coverage and mutant figures come from
 | Flat timing, both levels | 0 ps | on the previous layouts: setup -681 ps at SS, hold -15.8 ps at FF (`make flat-timing`) | 16 | open |
 | Scan chains | one clock each, at most 1,000 flops | partition 20 of 916 or 917 flops (run 21), the signed-off partition's 20 chains flushed in 980 shift cycles (run 30), all 141 chains of the routed top on the previous RTL flushed (run 16) | 21, 30, 16 | met |
 | Control outputs after reset | no unknown value | 28 outputs known from the second reset edge (`make four-state`) | CI | met |
-| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.76% (sign-off, run 30); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 30, 16 | partition met, top and sum open |
-| Chip-rule count | zero | 773 trunk shapes in the signed-off partition (run 30), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 30, 16 | open |
+| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.76% (sign-off, run 63); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 63, 16 | partition met, top and sum open |
+| Chip-rule count | zero | 773 trunk shapes in the signed-off partition (runs 30 and 62), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 62, 16 | open |
 | Die area | at most 28,420 um2 (partition) and 262,450 um2 (top bounding box) | 28,420 um2 and 262,450 um2 (256,878 um2 of L) | 21 | met |
 
 ## Closed and open
@@ -103,14 +101,13 @@ under a stream of writes to its pair, and read data held at the port for 600 cyc
 constraints by level and mode; the make-driven flow of both levels to GDS; the hand-off views
 of both levels with their rule report and read-back (`make handoff`, `make handoff-check`, run
 19, on the layouts of runs 15 and 16); the partition on the current RTL routed, repaired by its ECO stage and
-routed again, and signed off (`SIGNOFF PASS`, run 30), with its hand-off views read back;
-the top's global route with no overflow and setup within 47 ps after its repair on the
-current RTL (run 53, with the partition's views of its global route stage); the project's own
+routed again, and signed off (`SIGNOFF PASS`, run 63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30);
+the top's global route with no overflow and setup within 4 ps after its repair on the
+current RTL and the partition's final views (run 67); the project's own
 checks and CI.
 
 Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
-partition's detailed route on this machine and the top's flow on its final views; the
 top's detailed route (2,790 violations when stopped after ten passes, run 53), ECO, GDS and
 sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; thirteen
