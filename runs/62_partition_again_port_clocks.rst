@@ -117,7 +117,25 @@ the pass with 58,139 violations (run 53's first pass ended at 59,038 on the old 
     Out of memory: Killed process 19711 (openroad.bin) total-vm:30117996kB, anon-rss:29452028kB
 
 The sign-off's own sessions took about 10 GB at the same time. The route was started again
-after the sign-off, beside run 67.
+after the sign-off, beside run 67 and a CI run, and finished its first pass in 57 minutes
+(peak 28.3 GB) with 73,291 violations, against 59,038 after run 53's first pass on the old
+plan. The router's table after that pass is given below.
+
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   2023      0   1194      0    364      0    278      0
+    EOL                  0   2651      0   1225      0   1176      0    277      0    119      0     27
+    Metal Spacing        8   1943      0   3441      0   1717      0    501      0   1024      0    904
+    Recheck             16   4052      0   2679      0    822      0    250      0    105      0     25
+    Short                0   9461    643   3953     79   5707     52    402     45    743     20     76
+    eolKeepOut           0  11541      0   4631      0   7114      0   1331      0    576      0     96
+
+The router writes its report of places from the second pass on, and the route was stopped
+during that pass to leave the session's end free, so it is not known where the first pass's
+violations lie. M7 has 96 end-of-line keep-out violations against run 56's 807 after two
+passes, but a first pass and a second are not alike, and the comparison by place that R14-1
+and R14-3 ask for is still to be made.
 
 Run 67: the committed flow of the top on the final partition views
 ==================================================================

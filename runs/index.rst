@@ -129,7 +129,7 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 64     lcu_top      groute rep   -27.3     -0.10      +0.2      0         -        256,878 die  62_partition_again_port_clocks.rst
 65     lcu_top      groute       -114.7    -1.72      -         0         -        256,878 die  62_partition_again_port_clocks.rst
 65     lcu_top      groute rep   -8.8      -0.02      +5.1      0         -        256,878 die  62_partition_again_port_clocks.rst
-66     lcu_top      route p0     -         -          -         -         58,139*  256,878 die  62_partition_again_port_clocks.rst
+66     lcu_top      route p0     -         -          -         -         73,291   256,878 die  62_partition_again_port_clocks.rst
 67     lcu_top      repair       +4.9      0.00       +7.3      -         -        256,878 die  62_partition_again_port_clocks.rst
 67     lcu_top      groute       -187.1    -4.19      -34.6     0         -        256,878 die  62_partition_again_port_clocks.rst
 67     lcu_top      groute rep   -3.3      -0.005     -2.2      0         -        256,878 die  62_partition_again_port_clocks.rst
@@ -185,5 +185,6 @@ cut off with the host during its global route.
 Run 62 is the partition made again from synthesis on the current host, equal in every flow
 figure to run 59, and run 63 its sign-off. Runs 64 and 65 are the top in a separate work tree
 with the partition's placement and global route views, run 65 with the fabric input registers
-clocked after the mean. Run 66's count (*) is the router's at 80% of its first pass, when the
-host's memory stopped it. Run 67 is the committed flow of the top on run 62's final views.
+clocked after the mean. Run 66's count is the router's after its first pass (p0) when it was started again alone,
+after the host's memory had stopped it once beside the sign-off; it was stopped in its
+second pass. Run 67 is the committed flow of the top on run 62's final views.

@@ -56,7 +56,8 @@ step, the committed flow on the partition's final views (run 67, commit 2e0a1c4)
 global route with no overflow and its repair on the global routes at -3.3 ps of setup (TNS
 -4.9 ps, on the configuration's compression enable into `u_chan5`) and -2.2 ps of hold, which
 the legalisation at the end of the stage leaves. The first detailed route of the new plan
-(run 66) was stopped by the host's memory in its first pass, beside the partition's sign-off.
+(run 66) ended its first pass with 73,291 violations, against 59,038 on the old plan (run 53),
+and was stopped in its second pass, so where they lie is not yet known.
 The top's sign-off figures below are those of run 16, whose layout carries older
 RTL. Each figure names its run (`runs/index.rst`).
 
@@ -75,7 +76,7 @@ names the run of each. Bench, coverage and mutant figures come from
 | Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 63 | met |
 | Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS and slew pass in sign-off (run 63); worst slew 0.3189 ns at FF (run 30) | 63, 30 | met |
 | Setup, top, SS with OCV | 0 ps | +4.9 ps at the repair stage and -3.3 ps (TNS -4.9 ps, hold -2.2 ps) after the repair on the global routes, on the partition's final views (run 67, commit 2e0a1c4); sign-off on older RTL: -681 ps at the response merge (run 16) | 67, 16 | open |
-| Top routing, LVS, DRC | clean | global route with no overflow (run 67); on the old plan the detailed route was stopped after ten passes with 2,790 violations (run 53); the first detailed route of the current plan was stopped by memory in its first pass (run 66); two router passes on older RTL left 213,324 violations (run 16) | 67, 66, 53, 16 | open |
+| Top routing, LVS, DRC | clean | global route with no overflow (run 67); on the old plan the detailed route was stopped after ten passes with 2,790 violations (run 53); the first detailed route of the current plan ended its first pass with 73,291 violations and was stopped in its second (run 66); two router passes on older RTL left 213,324 violations (run 16) | 67, 66, 53, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
