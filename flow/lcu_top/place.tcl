@@ -71,6 +71,45 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved cells moved from the notch to the spine"
 
+# ----------------------------------------------------------------------------
+# Fabric port buffers in columns
+# ----------------------------------------------------------------------------
+# Global placement put every fabric port buffer within 2 um of its pin, and
+# the repair stage's hold buffers joined them, 4,693 buffers in the first
+# 4 um of the arm. Every pin wire dropped from M4 or M6 to M1 there, and
+# after two router passes 7,000 of 19,153 violations lay in that strip (run
+# 68). The buffers are therefore set in six columns 4 um apart across the
+# arm, taken in turn from pin to pin along the edge, so that the drops of
+# neighbouring tracks stand apart and each column holds every sixth pin.
+set column_pitch [expr {4 * [$block getDbUnitsPerMicron]}]
+set column_first [expr {[$block getDbUnitsPerMicron] * 3 / 2}]
+set fabric_buffers {}
+foreach port [$block getBTerms] {
+    if {![string match fab* [$port getName]]} {
+        continue
+    }
+    set net [$port getNet]
+    set buffers {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        }
+    }
+    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} {
+        error "place: [$port getName] does not meet exactly one port buffer"
+    }
+    set box [$port getBBox]
+    lappend fabric_buffers [list [expr {([$box yMin] + [$box yMax]) / 2}] [lindex $buffers 0]]
+}
+set column 0
+foreach entry [lsort -integer -index 0 $fabric_buffers] {
+    lassign $entry y inst
+    $inst setLocation [expr {$column_first + $column * $column_pitch}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    set column [expr {($column + 1) % 6}]
+}
+puts "place: [llength $fabric_buffers] fabric port buffers set in six columns"
+
 # The channels east of each partition take no cells. Repeaters legalised
 # there pulled the spine's paths out across the rows. The blockages come
 # after global placement, whose density model does not converge with them,
