@@ -222,14 +222,16 @@ module lcu_top (
   // the configuration registers crosses the spine to a partition pin in one
   // cycle (run 33: 562 ps of wire from u_cfg_cdc to u_chan2). The partitions
   // see a commit one cycle later. Synthesis keeps the copies apart, since the
-  // names end in _copy (flow/synth.tcl).
+  // names end in _copy (flow/synth.tcl). Each column has a process of its
+  // own: in one process the three enable copies formed one 3-bit register,
+  // whose equal bits synthesis narrowed to one flop (run 69).
   logic [2:0]          cfg_comp_enable_copy;
   logic [2:0][31:0]    cfg_even_marker_copy;
   logic [2:0][31:0]    cfg_odd_marker_copy;
   logic [2:0][9:0]     cfg_window_copy;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
+  for (genvar c = 0; c < 3; c++) begin : g_cfg_copy
+    always_ff @(posedge clk) begin
       cfg_comp_enable_copy[c] <= cfg_comp_enable;
       cfg_even_marker_copy[c] <= cfg_even_marker;
       cfg_odd_marker_copy[c]  <= cfg_odd_marker;
