@@ -712,8 +712,18 @@ pulled the spine's paths out across the rows (run 10). Any cell left over a part
 channel, after global placement and again after repair, is moved to the nearer edge of the
 spine. The legaliser crashes on regions when cells are padded and does not finish without
 padding, so the regions are dropped once global placement has put their cells inside, and the
-cells that legalisation moves out of them are counted (section 4). The placement of run 21 gave
-the figures below.
+cells that legalisation moves out of them are counted (section 4).
+
+Every fabric pin meets one port buffer. Global placement put each of them within 2 um of its
+pin, the repair stage's hold buffers for the fabric inputs joined them, and the first 4 um of
+the arm's fabric band held 4,754 buffers (run 67). Every pin wire dropped from M4 or M6 to M1
+in that strip, where the router left 9,132 of its 17,808 violations after three passes (run
+68). The port buffers are therefore set in six columns 4 um apart, at x = 1.5 to 21.5 um, after
+global placement. The pins are taken in turn along the edge, so each column holds every sixth
+pin and the drops of neighbouring tracks lie 4 um apart. After the repair stage the same strip
+holds 1,875 buffers, and the slacks are unchanged (run 69).
+
+The placement of run 21 gave the figures below.
 
 .. list-table::
    :header-rows: 1

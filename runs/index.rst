@@ -133,6 +133,14 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 67     lcu_top      repair       +4.9      0.00       +7.3      -         -        256,878 die  62_partition_again_port_clocks.rst
 67     lcu_top      groute       -187.1    -4.19      -34.6     0         -        256,878 die  62_partition_again_port_clocks.rst
 67     lcu_top      groute rep   -3.3      -0.005     -2.2      0         -        256,878 die  62_partition_again_port_clocks.rst
+68     lcu_top      route p2     -         -          -         -         17,808   256,878 die  68_top_route_fabric_columns.rst
+69     lcu_top      repair       +4.9      0.00       +7.3      -         -        256,878 die  68_top_route_fabric_columns.rst
+69     lcu_top      groute       -122.9    -3.75      -14.1     0         -        256,878 die  68_top_route_fabric_columns.rst
+69     lcu_top      groute rep   -12.3     -0.023     -3.3      0         -        256,878 die  68_top_route_fabric_columns.rst
+69     lcu_top      route p1     -         -          -         -         9,440    256,878 die  68_top_route_fabric_columns.rst
+70     lcu_top      repair       +5.7      0.00       +7.6      -         -        256,878 die  68_top_route_fabric_columns.rst
+70     lcu_top      groute       -180.9    -3.18      -10.8     0         -        256,878 die  68_top_route_fabric_columns.rst
+70     lcu_top      groute rep   -9.9      -0.066     +1.2      0         -        256,878 die  68_top_route_fabric_columns.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -188,3 +196,10 @@ with the partition's placement and global route views, run 65 with the fabric in
 clocked after the mean. Run 66's count is the router's after its first pass (p0) when it was started again alone,
 after the host's memory had stopped it once beside the sign-off; it was stopped in its
 second pass. Run 67 is the committed flow of the top on run 62's final views.
+Run 68 is run 67's global route routed in detail alone on the host and stopped in its fourth
+pass; its count is the router's after its third (p2). Run 69 is the committed flow of the top
+at commit 8df661a, with the fabric port buffers in columns, from its placement stage; its
+route row is the router's count after its second pass (p1), and the record gives the later
+passes. Run 70 is the top made again from synthesis at commit 499c92a, with the configuration
+copies kept apart, to its global route in a separate work tree; run 71 repeated its global
+route stage with a changed port clock step, which gave the same figures, and has no row.

@@ -55,11 +55,18 @@ ahead of their leaf drivers until their median lies about 20 ps after the mean. 
 step, the committed flow on the partition's final views (run 67, commit 2e0a1c4) ends its
 global route with no overflow and its repair on the global routes at -3.3 ps of setup (TNS
 -4.9 ps, on the configuration's compression enable into `u_chan5`) and -2.2 ps of hold, which
-the legalisation at the end of the stage leaves. The first detailed route of the new plan
-(run 66) ended its first pass with 73,291 violations, against 59,038 on the old plan (run 53),
-and was stopped in its second pass, so where they lie is not yet known.
-The top's sign-off figures below are those of run 16, whose layout carries older
-RTL. Each figure names its run (`runs/index.rst`).
+the legalisation at the end of the stage leaves. Runs 68 to 70
+(`runs/68_top_route_fabric_columns.rst`) sorted the router's violations by place. After three
+passes on run 67's global route, 9,132 of 17,808 lay in the first 6 um of the arm beside the
+fabric pins, where every port buffer and the hold buffers behind it stood. With the port
+buffers set in six columns across the arm (commit 8df661a, run 69) the second pass ended with
+9,440 violations instead of 19,153, and 37 instead of 2,361 at the west edge. What remains
+lies at the M5 supply strap pair where the arm's wires enter the port regions (about 1,500),
+and along the partition pins of the first column, where global placement packs the link logic
+to 52 to 64% density. The top made again from synthesis with the configuration copies kept
+apart (commit 499c92a, run 70) ends its repair on the global routes at -9.9 ps of setup with
+hold met. The top has not been routed to the end, and its sign-off figures below are those of
+run 16, whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
 
 
 ## Targets and results
@@ -75,8 +82,8 @@ names the run of each. Bench, coverage and mutant figures come from
 | Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off) | 63 | met |
 | Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 63 | met |
 | Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS and slew pass in sign-off (run 63); worst slew 0.3189 ns at FF (run 30) | 63, 30 | met |
-| Setup, top, SS with OCV | 0 ps | +4.9 ps at the repair stage and -3.3 ps (TNS -4.9 ps, hold -2.2 ps) after the repair on the global routes, on the partition's final views (run 67, commit 2e0a1c4); sign-off on older RTL: -681 ps at the response merge (run 16) | 67, 16 | open |
-| Top routing, LVS, DRC | clean | global route with no overflow (run 67); on the old plan the detailed route was stopped after ten passes with 2,790 violations (run 53); the first detailed route of the current plan ended its first pass with 73,291 violations and was stopped in its second (run 66); two router passes on older RTL left 213,324 violations (run 16) | 67, 66, 53, 16 | open |
+| Setup, top, SS with OCV | 0 ps | +5.7 ps at the repair stage and -9.9 ps (TNS -65.7 ps, hold +1.2 ps) after the repair on the global routes, on the partition's final views (run 70, commit 499c92a); sign-off on older RTL: -681 ps at the response merge (run 16) | 70, 16 | open |
+| Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 8,199 after three (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
@@ -103,14 +110,14 @@ constraints by level and mode; the make-driven flow of both levels to GDS; the h
 of both levels with their rule report and read-back (`make handoff`, `make handoff-check`, run
 19, on the layouts of runs 15 and 16); the partition on the current RTL routed, repaired by its ECO stage and
 routed again, and signed off (`SIGNOFF PASS`, run 63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30);
-the top's global route with no overflow and setup within 4 ps after its repair on the
-current RTL and the partition's final views (run 67); the project's own
+the top's global route with no overflow and setup within 13 ps after its repair on the
+current RTL and the partition's final views (runs 67 and 70); the project's own
 checks and CI.
 
 Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
-top's detailed route (2,790 violations when stopped after ten passes, run 53), ECO, GDS and
-sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
+top's detailed route (8,199 violations when stopped after three passes of the current plan,
+run 69), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; thirteen
 surviving mutants: eleven as in run 23, ten of them with a reason why the ports cannot see
 them, a top survivor on the completion credits' start, which the pins cannot show, since
