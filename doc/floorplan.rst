@@ -696,8 +696,11 @@ not the flat skew.
 9 Placement
 ===========
 
-Global placement is timing driven at a target density of 0.5, followed by design repair and
-legalisation. Its routability mode is not used, because its estimate counts the partitions,
+Global placement is timing driven at a target density of 0.35, followed by design repair and
+legalisation. At 0.5 the first column's link logic stood at 52 to 64% density within 18 um of
+its partition pins, where the router left most of the spine's violations (run 69). At 0.35
+those bands hold 38 to 47%, and the repair on the global routes ends at -0.1 ps of setup with
+hold met, against -9.9 ps at 0.5 on the same netlist (runs 70 and 72). Its routability mode is not used, because its estimate counts the partitions,
 where the top has only M7, and inflated cells by a third to no effect.
 
 OpenROAD's global placer counts the whole notch of an L-shaped die into the blockage of every

@@ -37,11 +37,13 @@ for {set i 0} {$i < [$corners size]} {incr i} {
 }
 $block setDieArea [odb::new_Rect [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]
 
-# The top's cells fill a fifth of its rows; half density keeps each link's
-# registers close to its partition pins. The routability mode is left out,
-# because its estimate counts the partitions, where the top has only M7, and
-# inflated cells by a third to no effect.
-global_placement -density 0.5 -timing_driven
+# The top's cells fill a fifth of its rows. At a target density of 0.5 the
+# first column's link logic stood at 52 to 64% within 18 um of its partition
+# pins, where the router left most of the spine's violations (run 69), so the
+# target is 0.35. The routability mode is left out, because its estimate
+# counts the partitions, where the top has only M7, and inflated cells by a
+# third to no effect.
+global_placement -density 0.35 -timing_driven
 
 $block setDieArea $outline
 
