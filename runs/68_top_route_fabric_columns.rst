@@ -298,3 +298,48 @@ past the port register window of 46.9 ps, against at most 45.5 ps in run 69. A l
 leaf driver's buffers by the latest register of its group (run 71) gave exactly the same
 figures, so the late registers are not those of a leaf given too many buffers. The cause was
 not traced, and the change was not kept.
+
+Run 72: placement at a density of 0.35
+======================================
+
+Global placement of the top runs at a target density of 0.5, which packed the first column's
+link logic to 52 to 64% within 18 um of its partition pins in runs 69 and 70, while the middle
+of the spine east of x = 190 um stayed almost empty. Run 72 placed run 70's netlist at a
+target of 0.35 (commit 9eec3e1) and took it to its global route in a separate build folder on
+three threads. The cell density by band of the spine after the repair stage is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Band, x from 70 to 150 um
+     - Run 70, 70 um
+     - Run 70, 110 um
+     - Run 72, 70 um
+     - Run 72, 110 um
+   * - North, 18 um below row 1
+     - 54%
+     - 53%
+     - 38%
+     - 38%
+   * - South, 18 um above row 0
+     - 64%
+     - 58%
+     - 47%
+     - 44%
+
+The repair stage ends at +4.09 ps of setup and +7.57 ps of hold with 11,140 hold buffers
+(run 70: +5.72 ps, +7.61 ps, 11,729). The global route has no overflow (18.24% of the
+resources), the port clock step puts the fabric input registers at -1.4 to 33.8 ps after the
+mean, inside the window, and the repair on the global routes ends as follows.
+
+::
+
+    [INFO RSZ-0038] Inserted 319 buffers in 241 nets.
+    [INFO RSZ-0032] Inserted 118 hold buffers.
+    worst slack max -0.11
+    worst slack min 5.03
+    tns max -0.11
+
+The one failing endpoint is a clock gate enable (``_54222__clone3/ENA``, -0.11 ps). This is the
+closest that the top has come to the period at global route. Run 72 has no detailed route yet.

@@ -141,6 +141,9 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 70     lcu_top      repair       +5.7      0.00       +7.6      -         -        256,878 die  68_top_route_fabric_columns.rst
 70     lcu_top      groute       -180.9    -3.18      -10.8     0         -        256,878 die  68_top_route_fabric_columns.rst
 70     lcu_top      groute rep   -9.9      -0.066     +1.2      0         -        256,878 die  68_top_route_fabric_columns.rst
+72     lcu_top      repair       +4.1      0.00       +7.6      -         -        256,878 die  68_top_route_fabric_columns.rst
+72     lcu_top      groute       -110.9    -23.20     -30.3     0         -        256,878 die  68_top_route_fabric_columns.rst
+72     lcu_top      groute rep   -0.1      -0.0001    +5.0      0         -        256,878 die  68_top_route_fabric_columns.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -203,3 +206,5 @@ route row is the router's count after its second pass (p1), and the record gives
 passes. Run 70 is the top made again from synthesis at commit 499c92a, with the configuration
 copies kept apart, to its global route in a separate work tree; run 71 repeated its global
 route stage with a changed port clock step, which gave the same figures, and has no row.
+Run 72 is run 70's netlist placed at a target density of 0.35 (commit 9eec3e1) to its global
+route in a separate build folder.

@@ -65,7 +65,8 @@ lies at the M5 supply strap pair where the arm's wires enter the port regions (a
 and along the partition pins of the first column, where global placement packs the link logic
 to 52 to 64% density. The top made again from synthesis with the configuration copies kept
 apart (commit 499c92a, run 70) ends its repair on the global routes at -9.9 ps of setup with
-hold met. The top has not been routed to the end, and its sign-off figures below are those of
+hold met, and placed at a target density of 0.35 instead of 0.5 (commit 9eec3e1, run 72),
+which brings those bands to 38 to 47%, at -0.1 ps with hold +5.0 ps and no overflow. The top has not been routed to the end, and its sign-off figures below are those of
 run 16, whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
 
 
@@ -82,7 +83,7 @@ names the run of each. Bench, coverage and mutant figures come from
 | Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off) | 63 | met |
 | Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 63 | met |
 | Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS and slew pass in sign-off (run 63); worst slew 0.3189 ns at FF (run 30) | 63, 30 | met |
-| Setup, top, SS with OCV | 0 ps | +5.7 ps at the repair stage and -9.9 ps (TNS -65.7 ps, hold +1.2 ps) after the repair on the global routes, on the partition's final views (run 70, commit 499c92a); sign-off on older RTL: -681 ps at the response merge (run 16) | 70, 16 | open |
+| Setup, top, SS with OCV | 0 ps | +4.1 ps at the repair stage and -0.1 ps (TNS -0.1 ps, hold +5.0 ps) after the repair on the global routes, on the partition's final views (run 72, commit 9eec3e1); sign-off on older RTL: -681 ps at the response merge (run 16) | 72, 16 | open |
 | Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 8,199 after three (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
@@ -110,8 +111,8 @@ constraints by level and mode; the make-driven flow of both levels to GDS; the h
 of both levels with their rule report and read-back (`make handoff`, `make handoff-check`, run
 19, on the layouts of runs 15 and 16); the partition on the current RTL routed, repaired by its ECO stage and
 routed again, and signed off (`SIGNOFF PASS`, run 63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30);
-the top's global route with no overflow and setup within 13 ps after its repair on the
-current RTL and the partition's final views (runs 67 and 70); the project's own
+the top's global route with no overflow and setup within 0.1 ps after its repair on the
+current RTL and the partition's final views (run 72); the project's own
 checks and CI.
 
 Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
