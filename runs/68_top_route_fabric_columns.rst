@@ -6,7 +6,9 @@ Run 68 is the first detailed route of the current top plan that ran alone on the
 67's global route (commit 2e0a1c4, the partition's final views of run 62). It was stopped after
 three passes, once the router's reports of places showed where its violations stay. Run 69 is
 the committed flow of the top again with the fabric port buffers set in columns across the arm
-(commit 8df661a), from its placement stage to its detailed route.
+(commit 8df661a), from its placement stage to its detailed route, which was stopped after ten
+passes with 523 violations, nearly all in one corner. Runs 70 to 72 are the top to its global
+route with two later changes.
 
 Run 68: three router passes on the current plan
 ===============================================
@@ -239,6 +241,25 @@ near the partition pins, while the middle of the spine east of x = 190 um holds 
 Global placement runs at a target density of 0.5, which packs the cells that a pin edge pulls
 up to it.
 
+The route went on to its tenth pass, each of the later passes taking 5 to 7 minutes, and was
+stopped there to leave the host to the integration run. The router's counts by pass were as
+follows.
+
+::
+
+    41971, 9440, 8199, 1494, 943, 826, 686, 647, 545, 523
+
+After the tenth pass no violation is left in the spine east of x = 70 um, at the west edge or
+at the M5 strap pair, and 494 of the 523 lie in one corner, x = 28 to 34 um and y = 180.1 to
+187.0 um, at the northwest corner of ``u_chan3``. Their nets are the request beats of
+``u_fab1``'s first two links (``u_fab1.g_link[0].u_req_buffer.beat_data[116]`` and its
+neighbours) and the cells behind them, with shorts and end-of-line keep-out on M2 to M4 and
+the partition's own obstruction. The partition's request band starts 4.00 um from its west
+edge (floorplan 2.2), so the wires from the port region and the arm to its first pins meet at
+that corner, beside the halo where the rows end. The fall of about 4% a pass at the end shows
+that the router does not clear the corner by itself. The corner is the next cause to mend, in
+the pins or the cells at the corner, before the next detailed route.
+
 Run 70: the configuration copies kept apart
 ===========================================
 
@@ -343,3 +364,14 @@ mean, inside the window, and the repair on the global routes ends as follows.
 
 The one failing endpoint is a clock gate enable (``_54222__clone3/ENA``, -0.11 ps). This is the
 closest that the top has come to the period at global route. Run 72 has no detailed route yet.
+
+What was not run
+================
+
+No detailed route of the top reached its end, so the top has no routed database, ECO, GDS,
+extraction or sign-off on the current plan, and flat timing, the IR sum and the chip rules were
+not run again. Run 69's detailed route carries the netlist before commit 499c92a and the
+placement density of 0.5; runs 70 and 72 were taken only to their global route. Runs 70 to 72
+ran in a separate build folder beside run 69's route, run 72 on three threads where the flow
+pins four, so its figures are the flow's but need not equal a run of ``make`` to the digit. No
+sign-off command ran this time on either level, and the partition is as signed off in run 63.

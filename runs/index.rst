@@ -137,7 +137,7 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 69     lcu_top      repair       +4.9      0.00       +7.3      -         -        256,878 die  68_top_route_fabric_columns.rst
 69     lcu_top      groute       -122.9    -3.75      -14.1     0         -        256,878 die  68_top_route_fabric_columns.rst
 69     lcu_top      groute rep   -12.3     -0.023     -3.3      0         -        256,878 die  68_top_route_fabric_columns.rst
-69     lcu_top      route p1     -         -          -         -         9,440    256,878 die  68_top_route_fabric_columns.rst
+69     lcu_top      route p9     -         -          -         -         523      256,878 die  68_top_route_fabric_columns.rst
 70     lcu_top      repair       +5.7      0.00       +7.6      -         -        256,878 die  68_top_route_fabric_columns.rst
 70     lcu_top      groute       -180.9    -3.18      -10.8     0         -        256,878 die  68_top_route_fabric_columns.rst
 70     lcu_top      groute rep   -9.9      -0.066     +1.2      0         -        256,878 die  68_top_route_fabric_columns.rst
@@ -202,8 +202,7 @@ second pass. Run 67 is the committed flow of the top on run 62's final views.
 Run 68 is run 67's global route routed in detail alone on the host and stopped in its fourth
 pass; its count is the router's after its third (p2). Run 69 is the committed flow of the top
 at commit 8df661a, with the fabric port buffers in columns, from its placement stage; its
-route row is the router's count after its second pass (p1), and the record gives the later
-passes. Run 70 is the top made again from synthesis at commit 499c92a, with the configuration
+route row is the router's count after its tenth pass (p9), when it was stopped. Run 70 is the top made again from synthesis at commit 499c92a, with the configuration
 copies kept apart, to its global route in a separate work tree; run 71 repeated its global
 route stage with a changed port clock step, which gave the same figures, and has no row.
 Run 72 is run 70's netlist placed at a target density of 0.35 (commit 9eec3e1) to its global

@@ -55,15 +55,16 @@ ahead of their leaf drivers until their median lies about 20 ps after the mean. 
 step, the committed flow on the partition's final views (run 67, commit 2e0a1c4) ends its
 global route with no overflow and its repair on the global routes at -3.3 ps of setup (TNS
 -4.9 ps, on the configuration's compression enable into `u_chan5`) and -2.2 ps of hold, which
-the legalisation at the end of the stage leaves. Runs 68 to 70
+the legalisation at the end of the stage leaves. Runs 68 to 72
 (`runs/68_top_route_fabric_columns.rst`) sorted the router's violations by place. After three
 passes on run 67's global route, 9,132 of 17,808 lay in the first 6 um of the arm beside the
 fabric pins, where every port buffer and the hold buffers behind it stood. With the port
 buffers set in six columns across the arm (commit 8df661a, run 69) the second pass ended with
-9,440 violations instead of 19,153, and 37 instead of 2,361 at the west edge. What remains
-lies at the M5 supply strap pair where the arm's wires enter the port regions (about 1,500),
-and along the partition pins of the first column, where global placement packs the link logic
-to 52 to 64% density. The top made again from synthesis with the configuration copies kept
+9,440 violations instead of 19,153, and 37 instead of 2,361 at the west edge, and the tenth
+with 523, when the route was stopped. 494 of them lie in one corner, at the northwest corner
+of `u_chan3`, where the request beats of the first fabric port's links reach the partition's
+first request pins. After the second pass the spine's violations lay along the first column's
+partition pins, where global placement packed the link logic to 52 to 64% density. The top made again from synthesis with the configuration copies kept
 apart (commit 499c92a, run 70) ends its repair on the global routes at -9.9 ps of setup with
 hold met, and placed at a target density of 0.35 instead of 0.5 (commit 9eec3e1, run 72),
 which brings those bands to 38 to 47%, at -0.1 ps with hold +5.0 ps and no overflow. The top has not been routed to the end, and its sign-off figures below are those of
@@ -84,7 +85,7 @@ names the run of each. Bench, coverage and mutant figures come from
 | Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 63 | met |
 | Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS and slew pass in sign-off (run 63); worst slew 0.3189 ns at FF (run 30) | 63, 30 | met |
 | Setup, top, SS with OCV | 0 ps | +4.1 ps at the repair stage and -0.1 ps (TNS -0.1 ps, hold +5.0 ps) after the repair on the global routes, on the partition's final views (run 72, commit 9eec3e1); sign-off on older RTL: -681 ps at the response merge (run 16) | 72, 16 | open |
-| Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 8,199 after three (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
+| Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 523 after ten, 494 of them at one corner of `u_chan3` (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
 | Read latency | at most 10 cycles | 9 cycles | bench | met |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
@@ -117,8 +118,8 @@ checks and CI.
 
 Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
-top's detailed route (8,199 violations when stopped after three passes of the current plan,
-run 69), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
+top's detailed route (523 violations when stopped after ten passes of the current plan, run
+69), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; thirteen
 surviving mutants: eleven as in run 23, ten of them with a reason why the ports cannot see
 them, a top survivor on the completion credits' start, which the pins cannot show, since
