@@ -201,8 +201,8 @@ M8 and M9 carry only supply.
 5 Clocks
 ========
 
-The chip provides the clocks given below. In the ``shift`` mode both run at 10 ns (100 MHz)
-with ``scan_en`` at 1.
+The chip provides the clocks given below. In the ``shift`` mode both run at 10 ns (100 MHz),
+and ``scan_en`` is timed as an input, at 1 to shift and at 0 to capture.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,12 @@ block, and every minimum delay is 0. The budgets are given below. The constraint
      - 1.25 ns
      - 1.25 ns
      - 5 fF
-   * - ``scan_en``, ``scan_in[139:0]``, ``scan_out[139:0]``
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - 5 ns
+     -
+   * - ``scan_in[139:0]``, ``scan_out[139:0]``
      - ``clk``
      - 400 ps
      - 5 ns
@@ -499,8 +504,8 @@ traffic, so the ``func`` figure is below the power at full throughput.
 =======
 
 Full scan uses the kit's ``SDFH`` flops. Each chain stays in one clock domain, and the reset
-synchronizer flops are not on chains. In the ``shift`` mode ``scan_en`` is 1 and both clocks
-run at 100 MHz, and ``scan_en`` also enables every clock gate. The chains are given below.
+synchronizer flops are not on chains. In the ``shift`` mode both clocks run at 100 MHz and
+``scan_en`` selects shift at 1 and capture at 0, and at 1 it also enables every clock gate. The chains are given below.
 
 .. list-table::
    :header-rows: 1

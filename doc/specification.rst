@@ -786,7 +786,7 @@ The modes are given below.
      - ``scan_en`` = 0
    * - ``shift``
      - both 10 ns (100 MHz)
-     - ``scan_en`` = 1
+     - ``scan_en`` timed as an input with a 5 ns budget, 1 to shift and 0 to capture
 
 Full scan uses ASAP7 scan flops (``SDFH``). Chains stay within one clock domain and hold at most
 1,000 flops. The reset synchronizer flops are not on chains. The chains are assigned below.

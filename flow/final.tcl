@@ -11,8 +11,9 @@ set routed [expr {$level eq "lcu_channel" ? "eco_route" : "route"}]
 load_stage $routed
 set_propagated_clock [all_clocks]
 # The flow leaves scan_en free so that shift paths get hold repair. Its setup
-# paths belong to the shift mode, whose period is ten times longer, and are
-# left out of this stage's report, as in the repair and route stages.
+# paths are timed in the shift mode alone, against a 5 ns budget at 100 MHz,
+# since it stays at 0 in functional mode, so this stage's report leaves them
+# out, as the repair and route stages do.
 set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# scan_en setup, timed in the shift mode alone
+set_false_path -setup -from [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
@@ -32,7 +35,6 @@ report_tns
 # capacitance pass, a bounded setup pass and a hold pass on the routed
 # parasitics come before the detailed route, and the nets they touch are
 # routed again. With CORNERS set to SS and FF, hold is repaired at both.
-set_false_path -setup -from [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_iterations 40 -repair_tns 0 -skip_gate_cloning \
     -max_utilization 75

@@ -12,8 +12,8 @@ set_parasitic_estimates
 estimate_parasitics -placement
 
 # The flow leaves scan_en free so that shift paths get hold repair. Its setup
-# paths belong to the shift mode, whose period is ten times longer, and are
-# left out here.
+# paths are timed in the shift mode alone, against a 5 ns budget at 100 MHz,
+# since it stays at 0 in functional mode, so they are left out here.
 set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

@@ -68,7 +68,7 @@ proc load_netlist {netlist} {
 # The constraint reader's messages are kept, so that a stage can refuse an SDC
 # that names something the design lacks. The flow leaves scan_en free, so the
 # enable gets a buffer tree and shift paths get repaired. Sign-off holds it
-# at each mode's value.
+# at 0 in the functional mode and times it in the shift mode.
 proc load_stage {stage} {
     global build sdc dont_use sdc_messages
     read_db $build/$stage.odb

@@ -10,7 +10,8 @@ module lcu_top (
   input  logic           ahb_hresetn,
 
   input  logic           scan_en,
-  // Bits 63:48 feed the top chains, which the flow stitches.
+  // Bits 139:120 feed the top's clk chains and bit 140 its hclk chain, which
+  // the flow stitches.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [140:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

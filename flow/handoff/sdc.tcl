@@ -7,7 +7,8 @@
 # clock arrival, through the sign-off command's helper. Reading it here on
 # the extracted final database and writing it back leaves plain commands
 # with that register named as the reference pin, so the written file needs
-# no helper. scan_en keeps the mode's case value, unlike in the stages.
+# no helper. scan_en keeps the functional mode's case value, unlike in the
+# stages.
 source flow/setup.tcl
 set mode $::env(MODE)
 set out  $::env(OUT)

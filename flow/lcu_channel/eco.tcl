@@ -10,6 +10,7 @@ load_stage route
 set_propagated_clock [all_clocks]
 source flow/rules.tcl
 set_parasitic_estimates
+# scan_en setup, timed in the shift mode alone
 set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

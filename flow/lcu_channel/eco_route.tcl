@@ -26,6 +26,7 @@ write_db $build/eco_route.odb
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
+# scan_en setup, timed in the shift mode alone
 set_false_path -setup -from [get_ports scan_en]
 read_extracted_parasitics $build/eco_route.spef
 report_worst_slack -max

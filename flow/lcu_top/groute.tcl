@@ -28,6 +28,7 @@ global_route -congestion_iterations 50 -allow_congestion -congestion_report_iter
     -congestion_report_file $build/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+# scan_en setup, timed in the shift mode alone
 set_false_path -setup -from [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min

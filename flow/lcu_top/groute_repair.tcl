@@ -15,6 +15,7 @@ set_parasitic_estimates
 source flow/lcu_top/router.tcl
 
 estimate_parasitics -global_routing
+# scan_en setup, timed in the shift mode alone
 set_false_path -setup -from [get_ports scan_en]
 report_worst_slack -max
 report_tns

@@ -21,8 +21,9 @@ if {![info exists ::timing_view]} {
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Every scan flop shifts in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan enables and to the
+# clock gates' test enables are timed against its 5 ns budget, with shift
+# paths at 1 and capture paths at 0 both at 100 MHz.
 
 # ----------------------------------------------------------------------------
 # On-chip variation
