@@ -265,7 +265,8 @@ The cases found in the changed plan and the decision on each are given below.
        beats are queued, against the limit of 10.
      - medium
      - Fixed. Steered and expanded beats bypass an empty response queue into the partition
-       output register (3.3). The latency run measures 9 cycles.
+       output register (3.3). The latency run measures 9 cycles for a plain line and 10 for a
+       compressed pair, counted as in 3.3.
      - ``+test=latency``
    * - R3-8
      - A scheduler that gives four write-data credits never lets a pair write start, because
@@ -885,7 +886,7 @@ bench of commit 097e410 were read against each one.
        beats, and without it a compressed pair would take 10 cycles.
      - medium
      - Fixed in the document, which now says "taken only when whole". The early grant is
-       unchanged and the latency run gives 9 cycles.
+       unchanged and the latency run gives 10 cycles for a compressed pair, counted as in 3.3.
      - ``+test=latency``
    * - R11-5
      - The copies' reset and load were unstated. Copies reset by ``rst_n`` and loaded only on

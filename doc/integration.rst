@@ -12,10 +12,8 @@ channel partition (``lcu_channel``), one per subchannel. The core runs on ``clk`
 (0.938 ns) and the AHB-Lite slave on ``hclk`` at 400 MHz (2.5 ns). Ports, registers and the
 outcomes where requests meet are specified in the Horgena-LCU interface specification.
 
-The block is not signed off. The partition is signed off on the current RTL (run 30), and the
-top is not: on the current RTL its setup misses by 54.4 ps at the repair stage, its global
-route leaves 18 gcells of overflow at the spine's mouth, and it has not been detailed-routed
-(run 41). Each figure below names the run
+The block is not signed off. The status of each level, with its latest figures and their
+runs, is given in the README's table of targets and results. Each figure below names the run
 that measured it, and the open misses are listed in section 12. The top's layout of run 16
 carries the RTL before the stall fix in ``lcu_stage`` and the fabric ports before their split
 into four channels, so every top figure of that run is to be measured again on the release
@@ -504,8 +502,9 @@ traffic, so the ``func`` figure is below the power at full throughput.
 =======
 
 Full scan uses the kit's ``SDFH`` flops. Each chain stays in one clock domain, and the reset
-synchronizer flops are not on chains. In the ``shift`` mode both clocks run at 100 MHz and
-``scan_en`` selects shift at 1 and capture at 0, and at 1 it also enables every clock gate. The chains are given below.
+synchronizer flops are not on chains. In the ``shift`` mode both clocks run at 100 MHz.
+``scan_en`` selects shift at 1 and capture at 0, and at 1 it also enables every clock gate.
+The chains are given below.
 
 .. list-table::
    :header-rows: 1
@@ -575,66 +574,10 @@ with corner views of the memories.
 12 Known misses
 ===============
 
-The misses below are open and stand in the project's pending list.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 55 15
-
-   * - Miss
-     - Figure
-     - Run
-   * - Setup of the top, SS
-     - -681 ps on 1,346 endpoints (TNS -360 ns), at the response merge
-     - 16
-   * - ``scan_out`` in ``func``
-     - -388 ps on 97 endpoints against its 400 ps budget
-     - 16
-   * - Register read crossing in ``shift``
-     - -605 ps against the 938 ps bound
-     - 16
-   * - Hold of the top
-     - -26 ps at SS, -32 ps at TT, -40 ps at FF, on the scheduler inputs of ``u_chan5``
-     - 16
-   * - Timing across both levels
-     - setup -681 ps at SS and -228 ps at FF, hold -15.8 ps at FF on 23 endpoints
-     - 16
-   * - Skew of ``clk`` across both levels
-     - 255 ps at SS, 180 ps at FF, against 100 ps
-     - 16
-   * - Routing of the top
-     - 213,324 router violations after two passes, 62,907 shorts
-     - 16
-   * - LVS and DRC of the top
-     - 525 shorts, 21 rules of the kit's deck broken in the 539 of 2,695 windows judged
-     - 16
-   * - Slew of the top, SS
-     - 1,294 pins over 0.32 ns, worst 0.710 ns
-     - 16
-   * - Clock pins of the top
-     - clock pin slew 127.83 ps at TT on 11 of 14,052 pins, port register skew 70.8 ps at SS
-       on 26 of 2,305 port registers
-     - 16
-   * - IR drop
-     - 53.8% at the top, 54.1% across both levels
-     - 16
-   * - Setup of the top, SS
-     - -54.4 ps at the repair stage and -323.7 ps on the global routes on the current RTL,
-       before any detailed route
-     - 41
-   * - Chip rule on clock trunk layers
-     - 773 trunk shapes off M5 and M6 in the partition, 2,819 off M6 and M7 at the top
-     - 30, 16
-   * - Gate-level simulation
-     - the resets run on both netlists and the random run at seed 1 on the routed netlist
-       stop with requests outstanding
-     - 16
-   * - Mixed throughput
-     - 0.649 beats a cycle against 0.95, on the RTL before the port split
-     - 16
-
+The open misses stand in the project's pending list (``signoff/pending``), each with its
+latest figure and run, and the README's table of targets and results gives the same figures.
 The partition's own misses of run 15 (setup, slew and clock pin slew) are closed in its
-signed-off layout (run 30).
+signed-off layout (runs 30 and 63).
 
 
 13 Hand-off views

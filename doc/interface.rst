@@ -102,7 +102,8 @@ The clock, reset and scan ports are given below.
 
 The ports of fabric port p (p = 0, 1) are given below. A transfer takes place on a channel in
 a cycle in which its valid and ready are both 1. A requester may hold valid at 1 while ready
-is 0, and the port's outputs follow the same rule.
+is 0. The port keeps valid and the payload of each output unchanged until the transfer. A
+requester may change or withdraw a request while ready is 0.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +415,8 @@ register. ``rst_n`` is the raw core reset and is synchronized inside. The ports 
    * - ``cpl_valid``
      - out
      - 1
-     - write completion valid, one cycle a completion
+     - write completion valid, one cycle a completion, in a cycle after the last beat of every
+       partner line queued ahead of it
    * - ``cpl_id``
      - out
      - [7:0]
@@ -594,7 +596,14 @@ taken at a port before a partner line of the same partition that was queued ahea
 partner line that arrives after the completion of a write to its line holds that write's data
 or later data. A partner line and a completion taken in the same cycle count as the partner
 line first. The requester must not make ``fab<p>_rsp_ready`` wait for a completion, because a
-completion can be held behind a partner line that waits for ``rsp``. A read that must return a
+completion can be held behind a partner line that waits for ``rsp``. Nor may it make
+``fab<p>_cpl_ready`` wait for read data, because a read of a pair waits, with the reads behind
+it, while a write of that pair waits for completion room. A partner line follows the last beat
+of its requested line on the partition's link with no line between them other than lines
+answered from staging, which answers only reads of a pair with a write outstanding, and it can
+wait as long as an ``rsp`` stall lasts. A read is therefore finished, and its id free, once its
+partner line has been taken, or once a later line of the same partition that is not a partner
+line and was not answered from staging has been taken. A read that must return a
 write's data is presented only after that write's completion has been taken. After a core reset
 a requester writes each line before reading it.
 
@@ -767,7 +776,9 @@ its read-out into the compressor starts. A later write to it is a new write.
    * - Reads of both lines of a plain pair
      - Each read returns its own line, and no partner line is sent.
    * - Read of a line not written since the last core reset
-     - A response is returned. Its data, its error flag and any partner line are undefined.
+     - A response is returned. Its data, its error flag and any partner line are undefined,
+       except that a replay that finds no compressed pair (6.2) and an unknown header code
+       (Horgena-LCU specification, section 2.3) return the error flag and zero data.
 
 6.2 Merges and replays against later requests
 ---------------------------------------------
@@ -850,7 +861,9 @@ its read-out into the compressor starts. A later write to it is a new write.
    * - Completion credits exhausted, or ``fab<p>_cpl_ready`` held at 0
      - The top's completion entries fill and ``cpl_credit`` stops. A write is issued only
        when the partition's completion queue has room for all its completions, replaced
-       writes and error completions included, so writes wait. No completion is lost.
+       writes and error completions included, so writes wait, and so does a read of a pair
+       with such a write, with the reads behind it in the read FIFO (6.2). No completion is
+       lost.
    * - Write with ``chan`` = 3
      - An error completion with the write's id on the same port. Nothing is written.
    * - Read with ``chan`` = 3
@@ -895,8 +908,9 @@ its read-out into the compressor starts. A later write to it is a new write.
    * - Commit while ``BUSY``
      - Error response. The holding register and the transfer in progress are unchanged.
    * - Commit while the core is in reset
-     - The holding register takes the new values, ``BUSY`` reads 1, and the core takes them
-       when its reset ends.
+     - The holding register takes the new values and ``BUSY`` reads 1 until the transfer
+       arrives, as in a commit while the core runs. The core takes them into use when its
+       reset ends.
    * - Commit while the core runs
      - The core takes ``WINDOW`` when the transfer arrives. Lines already staged keep their
        deadlines. The markers and ``COMP_ENABLE`` are used from the end of the next core reset.

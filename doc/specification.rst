@@ -166,7 +166,7 @@ collision lookup made when the read command was issued (2.5). The outcomes are l
 A compressed pair returns the requested line first and then the partner line, whose address
 is the requested address with bit 6 inverted. The partner line is flagged and is sent only
 when no write to it is held in the partition (staged, in the compressor or ready to issue)
-and no read of it is in flight. Reads of the partner line that are in flight are answered
+and no read of it is in flight. Reads of the partner line that the tracker holds are answered
 from the expansion instead, each with its id and without the flag, and their data and replays
 are dropped when they return.
 
@@ -242,7 +242,7 @@ A pair write takes two command credits and eight write-data credits before its f
 is sent. The even slot command, then the odd slot command, and their eight data beats enter
 the scheduler link back to back. A lone plain write takes one command and four data credits.
 With ``LANES`` below 4, a complete pair that finds the compressor busy is written plain, so
-the link still moves one beat a cycle.
+with writes alone the link still moves one beat a cycle.
 
 Each fabric write completes (a completion on ``cpl``) when the command of its slot has entered
 the scheduler link, or with the error flag when its pair write fails on a full collision set.
@@ -337,8 +337,8 @@ A core reset alone empties the staging pool, the tracker, the FIFOs and queues a
 buffers. Requests that were accepted and not completed are dropped without a response. The
 scheduler and the fabric end of each port are in the core reset domain and are reset with it.
 When the reset ends, the core loads the markers, the compression enable and ``WINDOW`` of the
-last commit (the reset values if there was none since the last AHB reset), and each partition
-sweeps its collision table. Only then does the partition announce its write request, read
+last commit (the reset values if there was none since both resets were last asserted
+together), and each partition sweeps its collision table. Only then does the partition announce its write request, read
 request and scheduler read-data credits (``wreq_credit``, ``rreq_credit``, ``sch_rd_credit``).
 The top announces its read-data and completion credits (``rsp_credit``, ``cpl_credit``) to a
 partition after that partition's first ``wreq_credit`` pulse, and the scheduler announces its
@@ -501,19 +501,22 @@ order. The budget of a plain line is given below.
      - last beat at the ``sch_rd`` pins, registered at the end of the cycle
    * - 1
      - tail decision registered
-   * - 2 to 5
-     - four beats pass from the line buffer through the bypass
-   * - 6
-     - last beat in the partition output register
+   * - 2
+     - first beat read from the line buffer
+   * - 3 to 6
+     - four beats pass through the bypass, each into the partition output register
    * - 7
-     - line assembled in the top
+     - last beat in the partition output register
    * - 8
+     - line assembled in the top
+   * - 9
      - line in the fabric port register
 
-A plain line takes 8 cycles. A compressed pair takes 9 for its requested line, because each
-expanded beat is registered once more in the decompressor. The margin is 2 cycles for a plain
-line and 1 cycle for a compressed pair. A replay adds a full read. The ``+test=latency`` run
-measures 9 cycles, the largest figure over its cases (RTL of commit aa56c8e).
+A plain line takes 9 cycles. A compressed pair takes 10 for its requested line, because each
+expanded beat is registered once more in the decompressor, and its odd line, counted from the
+last beat of its replay, takes 10 as well. The margin is 1 cycle for a plain line and none for
+a compressed pair. A replay adds a full read. The ``+test=latency`` run, counted the same way,
+measures 9 cycles for a plain line and 10 for a compressed pair and for a replay.
 
 A line that waits behind another line in the tail is decided while the line ahead still
 streams (3.4), so its beats follow the last beat ahead without a gap. Its latency is then the
@@ -671,8 +674,9 @@ synchronizers carries it to ``clk``. The holding register changes only while the
 idle, so the core does not capture a changing value. The handshake is cleared, and the core's
 committed configuration returns to its reset values, only while both resets are asserted
 (2.7). Each domain sees the other's reset
-through a two-stage synchronizer, so a reset that begins within two ``hclk`` cycles after the
-other domain's reset ends still counts as overlapping it. ``ahb_hresetn`` first passes a
+through a two-stage synchronizer, so for a reset that begins within two ``hclk`` cycles after
+the other domain's reset ends, whether the committed configuration returns to its reset values
+is free. ``ahb_hresetn`` first passes a
 register on ``hclk``, because the bus delivers it late in the ``hclk`` cycle, as AHB input data, and a port cannot
 reach a ``clk`` synchronizer within the crossing bound (5). ``WINDOW`` takes effect one cycle
 after the transfer arrives, from the copy of the configuration that each column of partitions
@@ -959,28 +963,29 @@ row 1, east of the west arm.
    +------+----------+----------+----------+
      west: fabric, AHB, clocks     south: scheduler links
 
-The main dimensions are given below. The partition's size is taken from its abstract, because
-the first synthesis came out far above the cell estimate that the first sizing used (8.2). The
-other dimensions are estimates derived in 8.3 and set by the first global route.
+The main dimensions of the outline are given below. The partition's size is taken from its
+abstract, because the first synthesis came out far above the cell estimate that the first
+sizing used (8.2). The spine was derived in 8.3 and set by the first global route, and 8.8
+gives the outline's area.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
    * - Item
-     - Size (estimate)
+     - Size
      - Set by
    * - Partition
-     - from its abstract
+     - 165.24 x 171.99 um
      - placed partition at 50% utilization, 8.2
    * - Spine height
-     - 80 um
-     - wire count at its west end, 8.3
+     - 117.45 um
+     - wire count at its west end, 8.3 and 8.8
    * - West arm width
      - 30 um
      - port registers and pin escape
    * - AHB block above row 1 (notch height)
-     - 30 um
+     - 10.8 um
      - AHB block area
    * - Plain channels between partitions
      - 10 um
@@ -989,7 +994,7 @@ other dimensions are estimates derived in 8.3 and set by the first global route.
      - 8.64 um (32 rows)
      - one M8 strap pitch, taken from the spine, 8.3
    * - Outline
-     - from the partition
+     - L, 545.78 x 480.87 um
      - sum of the above
 
 The spine holds each partition's link buffers (its write line, read requests, two read data
@@ -1762,9 +1767,9 @@ aa56c8e are given below.
      - 0.808
      -
 
-The goal is not met. The mixed figure is set by the read path, and the write path measures
-0.996 or more in every mixed run. The tail moves a compressed pair whose two lines are both
-read in eight cycles when it follows another line (3.4), so the scheduler read link now sets
+The goal is not met. At ``LANES`` = 4 the mixed figure is set by the read path, and the write
+path measures 0.996 or more in every mixed run. The tail moves a compressed pair whose two
+lines are both read in eight cycles when it follows another line (3.4), so the scheduler read link now sets
 the figure. The scheduler returns due lines in any order, and an odd slot that returns before the
 even slot of its pair is replayed (2.3). The pair then costs twelve beats of the link instead
 of eight, because the replay brings the even slot again and its data are dropped once the first
@@ -1772,6 +1777,33 @@ expansion has answered the odd read. In a trace of partition 0 over the measured
 compressible run on the RTL of commit e24b055, 42 odd slots were replayed for about 93 pairs,
 and the link carried a beat in 891 of the 1,000 cycles. The reads-only figure is held by the
 top's read-data credit loop.
+
+At ``LANES`` = 2 the compressor takes a pair in 16 cycles, and with reads beside the writes
+the write path no longer keeps one beat a cycle. The figures below are for one partition at
+``LANES`` = 2, offered pairs of lines at full rate with write credits returned at once and
+reads of earlier lines at full rate, against a scheduler of 63 credits that returns reads in
+order after 10 cycles. The workload run of the bench is at ``LANES`` = 4 and does not measure
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Traffic at ``LANES`` = 2
+     - Write path
+     - Read path
+   * - Writes only
+     - 1.000
+     -
+   * - Mixed, plain lines
+     - 0.91 to 0.94
+     - 0.99
+   * - Mixed, compressible pairs
+     - 0.85 to 0.88
+     - 0.90
+
+These lie above the mixed figure of 0.792 at ``LANES`` = 4, so the goal is missed by no more
+than that.
 
 8.8 Outline and die area at RTL freeze
 --------------------------------------

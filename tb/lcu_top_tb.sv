@@ -1039,7 +1039,7 @@ module lcu_top_tb;
       for (int r = 0; r < 5; r++) begin
         serial = push_read(k, reads[r]);
         wait_done(k, serial, 500, $sformatf("latency read %s on partition %0d", names[r], k));
-        latency = ports[k / 3].valid_edge_of[serial] - 1 - links[k].last_beat_edge;
+        latency = ports[k / 3].valid_edge_of[serial] - links[k].last_beat_edge;
         if (links[k].last_beat_addr[39:7] != reads[r][39:7])
           fail($sformatf("latency read %s on partition %0d: last returned slot is not of the pair read", names[r], k));
         if (latency > worst_path[r]) worst_path[r] = latency;

@@ -86,8 +86,8 @@ names the run of each. Bench, coverage and mutant figures come from
 | Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS and slew pass in sign-off (run 63); worst slew 0.3189 ns at FF (run 30) | 63, 30 | met |
 | Setup, top, SS with OCV | 0 ps | +4.1 ps at the repair stage and -0.1 ps (TNS -0.1 ps, hold +5.0 ps) after the repair on the global routes, on the partition's final views (run 72, commit 9eec3e1); sign-off on older RTL: -681 ps at the response merge (run 16) | 72, 16 | open |
 | Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 523 after ten, 494 of them at one corner of `u_chan3` (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
-| Read latency | at most 10 cycles | 9 cycles | bench | met |
-| Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808) | bench | open after three attempts (R2-4, runs 17 and 18) |
+| Read latency | at most 10 cycles | 10 cycles for a compressed pair and a replay, 9 for a plain line (specification 3.3) | bench | met, no margin |
+| Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 at `LANES` = 4 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808); `LANES` = 2 in specification 8.7 | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20 (commit 097e410), top 26 of 30 and 17 of 20 (commit 276bfb0) | CI | met |
 | Partition utilization at start | 50% | 51.7% (24,731 um2 of rows in the frozen outline) | 21 | met (within 2 points) |
