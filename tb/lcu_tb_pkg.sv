@@ -1016,6 +1016,32 @@ package lcu_tb_pkg;
           data_beats_out[entry.chan] += 4;
           partner_lines[entry.chan]++;
         end
+        // Interface 4.4: a partner line taken after the completion of a write to its line
+        // holds that write's data or later data, also while a later write of the line is
+        // outstanding and the line is dropped. A completion taken at this edge counts after
+        // the partner line, and a write that completed with the error flag never lands.
+        if (lines.exists(line_key)) begin
+          history = lines[line_key];
+          floor   = history.floor_at(cycle);
+          if (floor > 0) begin
+            low = -1;
+            for (int i = floor; i <= history.versions.size(); i++)
+              if (!history.versions[i - 1].failed && data === history.versions[i - 1].data) low = i;
+            if (low < 0) begin
+              wanted = "";
+              for (int i = floor; i <= history.versions.size(); i++) begin
+                version = history.versions[i - 1];
+                if (version.failed) continue;
+                wanted = {wanted, $sformatf("\n  want %h (write serial %0d, %s)", version.data, version.serial,
+                                            choose(version.complete_edge < 0, "outstanding",
+                                                   $sformatf("completion taken at %0d", version.complete_edge)))};
+              end
+              fail($sformatf("%s: partner line of id %0d (line %h, chan %0d) taken after the completion of write serial %0d of its line at %0d holds older data (interface 4.4)\n  got  %h%s",
+                             name(), id, {line_key[33:0], 6'b0}, entry.chan, history.versions[floor - 1].serial,
+                             history.versions[floor - 1].complete_edge, data, wanted));
+            end
+          end
+        end
         if (writes_outstanding(line_key) > 0) begin
           partners_dropped++;
           return;

@@ -368,6 +368,43 @@ module lcu_top_tb;
   end
 
   // ==========================================================================
+  // Rule 2 at every scheduler link
+  // ==========================================================================
+  // Spec 2.6 rule 2: a write to a pair is not issued while a read of that pair (fabric read,
+  // merge read or replay) is in flight. Judged at the pins of every link in every run: a read
+  // command opens its tag with its pair (address bits 39:7) and the last beat returned with
+  // that tag (sch_rd_last) closes it. A write command of the pair in any cycle up to and
+  // including the one of that last beat is an error. Core reset drops the reads in flight.
+  logic [39:6] open_read_line [6][32];
+  longint      open_read_edge [6][32];
+  bit          open_read      [6][32];
+  int          rule2_writes_checked;
+
+  initial rule2_writes_checked = 0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 6; k++) begin
+      if (links[k] == null || !links[k].started || !reset_settled) begin
+        for (int t = 0; t < 32; t++) open_read[k][t] = 1'b0;
+      end else begin
+        if (sch_cmd_valid[k] && sch_cmd_write[k]) begin
+          rule2_writes_checked++;
+          for (int t = 0; t < 32; t++)
+            if (open_read[k][t] && open_read_line[k][t][39:7] == sch_cmd_addr[k][39:7])
+              fail($sformatf("sch%0d: write command of slot %h entered the link while the read with tag %0d of its pair (slot %h, command at %0d) is in flight, its last beat not returned (spec 2.6 rule 2)",
+                             k, {sch_cmd_addr[k], 6'b0}, t, {open_read_line[k][t], 6'b0}, open_read_edge[k][t]));
+        end
+        if (sch_rd_valid[k] && sch_rd_last[k]) open_read[k][sch_rd_tag[k]] = 1'b0;
+        if (sch_cmd_valid[k] && !sch_cmd_write[k]) begin
+          open_read[k][sch_cmd_tag[k]]      = 1'b1;
+          open_read_line[k][sch_cmd_tag[k]] = sch_cmd_addr[k];
+          open_read_edge[k][sch_cmd_tag[k]] = cycle;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   string       test_name;
@@ -1447,6 +1484,9 @@ module lcu_top_tb;
       push_pair_reads(k, pair_of(36, 32));
     end
     wait_idle(3000, "joined lone line read-back");
+
+    // A lone write of a pair issued while a read of the pair is in flight
+    lone_write_behind_pair_read();
   endtask
 
   function automatic logic [1023:0] new_pair_of(int k, logic [39:7] pair);
@@ -1585,6 +1625,9 @@ module lcu_top_tb;
       wait_idle(3000, "collision read-back");
       check_counter(k, COUNT_CTAB_FULL, full_count[k], "full sets");
     end
+
+    // A pair write from READY picked while a read of its pair is in flight
+    pair_write_behind_read_full_set();
   endtask
 
   // ==========================================================================
@@ -1874,6 +1917,7 @@ module lcu_top_tb;
     test_held_partner();
     test_held_read_stream();
     test_partner_before_completion();
+    test_write_held_by_reads();
   endtask
 
   // ==========================================================================
@@ -2335,6 +2379,418 @@ module lcu_top_tb;
              ports[0].partners_dropped + ports[1].partners_dropped - dropped);
     if (partner_first_sent == 0)
       fail("partner before completion: no case sent the partner line B0, so the order was never checked");
+  endtask
+
+  // ==========================================================================
+  // A write held off by reads of its line
+  // ==========================================================================
+  // Spec 2.6 rule 9 and the paragraph after it, interface 6.2: reads that keep arriving for
+  // one line can no longer hold off a write to its partner, and 2.4: a write completes when
+  // the command of its slot has entered the link. A read of a staged line is served from
+  // staging (rule 1) and holds nothing, so it cannot hold off the staged write either. A lone
+  // write W (WINDOW 8) is taken while reads of the even line A arrive every few cycles for
+  // at least POLL_CYCLES, with read returns after 20 to 60 cycles and credits plentiful. W
+  // must complete within the bound below while the reads go on.
+  //
+  // Bound, from W's acceptance at the port to its completion at the port:
+  //   POLL_ENTRY     16  W's four beats through the top into staging (3.1)
+  //   POLL_WINDOW+1   9  WINDOW, and the deadline cycle in which a partner is still matched
+  //   POLL_MERGE      8  merge read picked: tracker entry, collision lookup, command register
+  //   latency_max+8  68  merge read in the scheduler, its four beats and the tail decision
+  //   POLL_ISSUE     12  pool read-out of the lone line, tracker check, collision update,
+  //                      command into the link (2.4: the completion is queued then)
+  //   POLL_CPL       10  completion FIFO, the top's completion entry and the port register
+  //   POLL_TURNS     48  every step that needs W's slot (merge candidate, placement or
+  //                      load, READY) waits for at most one forward of a staged read, two
+  //                      pool accesses and four beats (3.1, 3.2), 4 turns of 12 cycles
+  // A compressed pair in memory (second form) adds:
+  //   latency_max+8  68  reads of the pair that entered the link before W was ready finish
+  //                      first (rule 9), a read entering just before the merge returned
+  //   POLL_COMP      20  old partner line into the reserved slot (2.4), the pair read into
+  //                      the compressor (32 words at LANES 4) and its output
+  // That is 171 cycles for a lone line over a plain slot and 259 over a compressed pair. The
+  // bound allows 64 cycles more than that for queueing not counted above.
+  localparam int POLL_WINDOW  = 8;
+  localparam int POLL_CYCLES  = 1200;
+  localparam int POLL_LAT_MIN = 20;
+  localparam int POLL_LAT_MAX = 60;
+  localparam int POLL_LEAD    = 16;
+  localparam int POLL_ENTRY   = 16;
+  localparam int POLL_MERGE   = 8;
+  localparam int POLL_ISSUE   = 12;
+  localparam int POLL_CPL     = 10;
+  localparam int POLL_TURNS   = 48;
+  localparam int POLL_COMP    = 20;
+  localparam int POLL_SLACK   = 64;
+
+  function automatic int polled_write_bound(bit over_compressed);
+    int bound;
+    bound = POLL_ENTRY + POLL_WINDOW + 1 + POLL_MERGE + POLL_LAT_MAX + 8 + POLL_ISSUE + POLL_CPL
+            + POLL_TURNS + POLL_SLACK;
+    if (over_compressed) bound += POLL_LAT_MAX + 8 + POLL_COMP;
+    return bound;
+  endfunction
+
+  int polled_write_worst;
+
+  // One round on all six partitions. Form 1 (over_compressed 0): line A alone, written once
+  // before so that its old data are known, then a lone write A1 whose partner line was never
+  // written; every read of A, presented from POLL_LEAD cycles after the port took A1, returns
+  // A1. Form 2: the compressed pair (A0, B0), a lone write B1; every read of A returns A0, and
+  // afterwards A reads A0 and B reads B1.
+  task automatic polled_line_write(int round, bit over_compressed, int period [6]);
+    logic [39:7]   pair [6];
+    logic [1023:0] old_pair [6];
+    logic [511:0]  new_line [6];
+    logic [511:0]  want;
+    longint        write_serial [6];
+    longint        read_serial [6][POLL_CYCLES / 4 + 1];
+    int            read_count [6];
+    longint        accept_edge [6];
+    longint        first_read;
+    longint        complete_edge;
+    longint        readback_even [6];
+    longint        readback_odd [6];
+    int            bound;
+    int            waited;
+    int            p;
+    bit            all_taken;
+    string         what;
+
+    what  = $sformatf("write held off by reads, round %0d (%s)", round,
+                      choose(over_compressed, "lone B1 over the compressed pair (A0, B0), reads of A",
+                             "lone A1, partner never written, reads of A"));
+    bound = polled_write_bound(over_compressed);
+
+    // Old contents: A alone, or the compressed pair
+    set_window(POLL_WINDOW);
+    for (int k = 0; k < 6; k++) begin
+      pair[k] = pair_of(40, 8 * round + k);
+      old_pair[k] = make_pair(KIND_B8D1);
+      if (over_compressed) push_pair(k, pair[k], old_pair[k]);
+      else void'(push_write(k, {pair[k], 1'b0}, old_pair[k][511:0]));
+    end
+    wait_idle(3000, {what, ", setup"});
+    for (int k = 0; k < 6; k++) begin
+      if (over_compressed) expect_slots(k, pair[k], old_pair[k], {what, ", setup"});
+      else expect_plain_slot(k, {pair[k], 1'b0}, old_pair[k][511:0], {what, ", setup"});
+      links[k].latency_min = POLL_LAT_MIN;
+      links[k].latency_max = POLL_LAT_MAX;
+    end
+
+    // The lone write
+    for (int k = 0; k < 6; k++) begin
+      new_line[k] = rnd_line();
+      write_serial[k] = push_write(k, {pair[k], over_compressed}, new_line[k]);
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500) fail($sformatf("%s: lone write not taken at the port", what));
+      all_taken = 1'b1;
+      for (int k = 0; k < 6; k++)
+        if (!ports[k / 3].accept_edge_of.exists(write_serial[k])) all_taken = 1'b0;
+    end while (!all_taken);
+    for (int k = 0; k < 6; k++) accept_edge[k] = ports[k / 3].accept_edge_of[write_serial[k]];
+
+    // Reads of A every period cycles for POLL_CYCLES, presented by the requester's release
+    // times. A port's reads form one queue, so they are pushed in the order of those times.
+    first_read = cycle + POLL_LEAD;
+    for (int k = 0; k < 6; k++) begin
+      if (period[k] < 4) fail($sformatf("%s: read period %0d below 4", what, period[k]));
+      read_count[k] = 0;
+    end
+    for (int t = 0; t <= POLL_CYCLES; t++)
+      for (int k = 0; k < 6; k++)
+        if (t % period[k] == 0) begin
+          read_serial[k][read_count[k]] = push_read(k, {pair[k], 1'b0}, ERROR_NO, 1'b0, first_read + t);
+          read_count[k]++;
+        end
+
+    // The write completes within the bound while the reads go on
+    while (cycle < first_read + POLL_CYCLES) begin
+      @(posedge clk);
+      for (int k = 0; k < 6; k++) begin
+        p = k / 3;
+        if (!ports[p].is_done(write_serial[k]) && cycle > accept_edge[k] + bound)
+          fail($sformatf("%s, partition %0d: write of line %h taken at the port at %0d has no completion after %0d cycles (bound %0d), while a read of line %h arrives every %0d cycles (%0d presented so far); %s",
+                         what, k, {pair[k], over_compressed, 6'b0}, accept_edge[k], cycle - accept_edge[k],
+                         bound, {pair[k], 7'b0}, period[k], (cycle - first_read) / period[k] + 1,
+                         choose(links[k].write_edge({pair[k], over_compressed}) >= accept_edge[k],
+                                "its slot command entered the link", "no command of its slot entered the link since")));
+      end
+    end
+    for (int k = 0; k < 6; k++) begin
+      p = k / 3;
+      complete_edge = ports[p].answer_edge_of[write_serial[k]];
+      $display("  %s, partition %0d: reads every %0d cycles, write completed %0d cycles after it was taken (bound %0d)",
+               what, k, period[k], complete_edge - accept_edge[k], bound);
+      if (complete_edge - accept_edge[k] > polled_write_worst) polled_write_worst = complete_edge - accept_edge[k];
+    end
+    wait_idle(3000, what);
+
+    // Every read of A returned the new A1 (form 1) or the old A0 (form 2)
+    for (int k = 0; k < 6; k++) begin
+      p = k / 3;
+      want = over_compressed ? old_pair[k][511:0] : new_line[k];
+      for (int i = 0; i < read_count[k]; i++)
+        if (ports[p].answer_of[read_serial[k][i]] !== want)
+          fail($sformatf("%s, partition %0d: read %0d of line %h, presented at %0d and answered at %0d, returned %s, not %s\n  got  %h\n  want %h",
+                         what, k, i, {pair[k], 7'b0}, ports[p].present_edge_of[read_serial[k][i]],
+                         ports[p].answer_edge_of[read_serial[k][i]],
+                         choose(ports[p].answer_of[read_serial[k][i]] === old_pair[k][511:0], "the line from before the write",
+                                choose(ports[p].answer_of[read_serial[k][i]] === new_line[k], "the written line", "other data")),
+                         choose(over_compressed, "the old line A0", "the new line A1"),
+                         ports[p].answer_of[read_serial[k][i]], want));
+    end
+
+    // Afterwards A and B read back, with the partner lines checked by the requester
+    for (int k = 0; k < 6; k++) begin
+      links[k].latency_min = 6;
+      links[k].latency_max = 6;
+      if (over_compressed) begin
+        old_pair[k][1023:512] = new_line[k];
+        expect_slots(k, pair[k], old_pair[k], what);
+      end else begin
+        expect_plain_slot(k, {pair[k], 1'b0}, new_line[k], what);
+      end
+      readback_even[k] = push_read(k, {pair[k], 1'b0});
+      readback_odd[k]  = over_compressed ? push_read(k, {pair[k], 1'b1}) : 0;
+    end
+    wait_idle(3000, {what, ", read-back"});
+    for (int k = 0; k < 6; k++) begin
+      p = k / 3;
+      want = over_compressed ? old_pair[k][511:0] : new_line[k];
+      if (ports[p].answer_of[readback_even[k]] !== want)
+        fail($sformatf("%s, partition %0d: line A read back wrong\n  got  %h\n  want %h", what, k,
+                       ports[p].answer_of[readback_even[k]], want));
+      if (over_compressed && ports[p].answer_of[readback_odd[k]] !== new_line[k])
+        fail($sformatf("%s, partition %0d: line B read back without B1\n  got  %h\n  want %h", what, k,
+                       ports[p].answer_of[readback_odd[k]], new_line[k]));
+    end
+  endtask
+
+  task automatic test_write_held_by_reads();
+    polled_write_worst = 0;
+    polled_line_write(0, 1'b0, '{8, 8, 8, 8, 8, 8});
+    polled_line_write(1, 1'b0, '{4, 6, 4, 6, 4, 6});
+    polled_line_write(2, 1'b1, '{8, 8, 8, 8, 4, 4});
+    $display("FIGURE polled_write_cycles %0d", polled_write_worst);
+  endtask
+
+  // ==========================================================================
+  // A write of a pair entering the link while a read of the pair is in flight
+  // ==========================================================================
+  // Spec 2.6 rule 2, interface 6.1 ("Read R of a line in flight in the partition, then a
+  // write W of the same line"), judged at the pins by the rule 2 checker of every link.
+  //
+  // Two lone writes of one pair go out through READY, each after its merge read. Between
+  // them a fabric read R of the pair enters the link and the scheduler keeps it for
+  // PAIR_READ_HOLD cycles, while the second write's merge read returns after 20 cycles. The
+  // second write must wait for R's last beat. Partition k % 3 picks the lines: R of B then
+  // B1, R of B then A2, or R of A then A2. R returns the line from before the second write.
+  localparam int PAIR_READ_HOLD = 400;
+
+  task automatic lone_write_behind_pair_read();
+    logic [39:7]   pair [6];
+    logic [1023:0] old_pair [6];
+    logic [1023:0] after [6];
+    logic [1023:0] prior [6];
+    logic [511:0]  line [6];
+    logic [39:6]   read_line [6];
+    logic [39:6]   second [6];
+    longint        serial [6];
+    longint        read_serial [6];
+    int            reads_before [6];
+    int            waited;
+    int            p;
+    bit            all;
+    string         what;
+
+    what = "lone write behind a read of its pair";
+    set_window(8);
+    for (int k = 0; k < 6; k++) begin
+      pair[k]      = pair_of(41, k);
+      old_pair[k]  = make_pair(KIND_PLAIN);
+      push_pair(k, pair[k], old_pair[k]);
+      links[k].latency_min = 20;
+      links[k].latency_max = 20;
+    end
+    wait_idle(3000, {what, ", setup"});
+
+    // First lone write A1: merge read, plain even slot, written plain by itself. It waits
+    // ready to issue for write-data credits, which come back on each partition k cycles
+    // apart, so that it is picked in cycles of either phase of the issue stage.
+    spend_write_credits(41, 16);
+    for (int k = 0; k < 6; k++) begin
+      line[k]   = rnd_line();
+      reads_before[k] = links[k].returns_of({pair[k], 1'b0});
+      serial[k] = push_write(k, {pair[k], 1'b0}, line[k]);
+      after[k]  = old_pair[k];
+      after[k][511:0] = line[k];
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 500) fail($sformatf("%s: no merge read of the first lone write returned", what));
+      all = 1'b1;
+      for (int k = 0; k < 6; k++) if (links[k].returns_of({pair[k], 1'b0}) == reads_before[k]) all = 1'b0;
+    end while (!all);
+    clocks(30);
+    for (int k = 0; k < 6; k++) begin
+      links[k].hold_wr_credit = 1'b0;
+      clocks(1);
+    end
+    for (int k = 0; k < 6; k++) wait_done(k, serial[k], 500, {what, ", first lone write"});
+
+    // R enters the link and is kept there; later reads return after 20 cycles again
+    for (int k = 0; k < 6; k++) begin
+      read_line[k]    = {pair[k], k % 3 != 2};
+      second[k]       = {pair[k], k % 3 == 0};
+      reads_before[k] = links[k].reads_to(read_line[k]);
+      links[k].latency_min = PAIR_READ_HOLD;
+      links[k].latency_max = PAIR_READ_HOLD;
+      read_serial[k]  = push_read(k, read_line[k]);
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) fail($sformatf("%s: read of the pair never entered the link", what));
+      all = 1'b1;
+      for (int k = 0; k < 6; k++) begin
+        if (links[k].reads_to(read_line[k]) > reads_before[k]) begin
+          links[k].latency_min = 20;
+          links[k].latency_max = 20;
+        end else begin
+          all = 1'b0;
+        end
+      end
+    end while (!all);
+
+    // Second lone write of the pair, B1 or A2
+    for (int k = 0; k < 6; k++) begin
+      prior[k] = after[k];
+      line[k]   = rnd_line();
+      serial[k] = push_write(k, second[k], line[k]);
+      after[k][512*second[k][6] +: 512] = line[k];
+    end
+    wait_idle(PAIR_READ_HOLD + 2000, what);
+
+    for (int k = 0; k < 6; k++) begin
+      p = k / 3;
+      if (ports[p].answer_of[read_serial[k]] !== prior[k][512*read_line[k][6] +: 512])
+        fail($sformatf("%s, partition %0d: read of line %h, in flight before the second write of its pair, did not return the data from before that write (interface 6.1)\n  got  %h\n  want %h",
+                       what, k, {read_line[k], 6'b0}, ports[p].answer_of[read_serial[k]],
+                       prior[k][512*read_line[k][6] +: 512]));
+      links[k].latency_min = 6;
+      links[k].latency_max = 6;
+      expect_plain_slot(k, {pair[k], 1'b0}, after[k][511:0], what);
+      expect_plain_slot(k, {pair[k], 1'b1}, after[k][1023:512], what);
+      push_pair_reads(k, pair[k]);
+    end
+    wait_idle(3000, {what, ", read-back"});
+  endtask
+
+  // The report's sequence at LANES = 4. Pair P = (A0, B0) is stored compressed and its
+  // collision set is full. The compressor is kept busy: the pair write of Z waits in it for a
+  // read of Z that the scheduler holds, and three more pairs follow. (A1, B1), with A1's tail
+  // equal to the even marker, is then written plain from READY, fails on the full set, and
+  // both complete with the error flag. A read R of A enters the link and the scheduler holds
+  // its return too. (A2, B2) follows, plain from READY again. It must wait for R (rule 2);
+  // R returns A0 (interface 6.1) and no partner line B0 follows B2's completion (interface
+  // 4.4, checked by the requester).
+  localparam int FULL_SET  = 8'h5C;
+  localparam int FULL_HOLD = 400;
+
+  task automatic pair_write_behind_read_full_set();
+    logic [39:7]   pair [6];
+    logic [39:7]   busy_pair [6];
+    logic [1023:0] old_pair [6];
+    logic [1023:0] new_pair [6];
+    logic [1023:0] data;
+    longint        failed_serial [6];
+    longint        read_serial [6];
+    longint        z_read [6];
+    int            reads_before [6];
+    int            waited;
+    int            p;
+    bit            all;
+    string         what;
+
+    what = "pair write behind a read of its pair, set full, compressor busy";
+    set_window(64);
+    for (int k = 0; k < 6; k++) begin
+      pair[k]      = set_pair(FULL_SET, (42 << 17) + 8 * k);
+      busy_pair[k] = pair_of(43, 8 * k);
+      old_pair[k]  = make_pair(KIND_B8D1);
+      push_pair(k, pair[k], old_pair[k]);
+      push_pair(k, set_pair(FULL_SET, (42 << 17) + 8 * k + 1), colliding_pair(1'b1, 1'b1));
+      push_pair(k, set_pair(FULL_SET, (42 << 17) + 8 * k + 2), colliding_pair(1'b1, 1'b1));
+      push_pair(k, busy_pair[k], make_pair(KIND_PLAIN));
+    end
+    wait_idle(3000, {what, ", setup"});
+    for (int k = 0; k < 6; k++) expect_slots(k, pair[k], old_pair[k], {what, ", setup"});
+
+    // A read of Z held by the scheduler, then Z and three more pairs into the compressor
+    for (int k = 0; k < 6; k++) begin
+      links[k].hold_return = 1'b1;
+      reads_before[k] = links[k].reads_to({busy_pair[k], 1'b0});
+      z_read[k] = push_read(k, {busy_pair[k], 1'b0});
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) fail($sformatf("%s: read of Z never entered the link", what));
+      all = 1'b1;
+      for (int k = 0; k < 6; k++) if (links[k].reads_to({busy_pair[k], 1'b0}) == reads_before[k]) all = 1'b0;
+    end while (!all);
+    for (int k = 0; k < 6; k++)
+      for (int n = 0; n < 4; n++) push_pair(k, pair_of(43, 8 * k + n), make_pair(KIND_B8D1));
+    clocks(60);
+
+    // (A1, B1) written plain for the busy compressor fails on the full set
+    for (int k = 0; k < 6; k++) begin
+      data = make_pair(KIND_PLAIN);
+      data[511:480] = even_marker;
+      void'(push_write(k, {pair[k], 1'b0}, data[511:0], ERROR_YES));
+      failed_serial[k] = push_write(k, {pair[k], 1'b1}, data[1023:512], ERROR_YES);
+    end
+    for (int k = 0; k < 6; k++) wait_done(k, failed_serial[k], 1000, {what, ", (A1, B1) on the full set"});
+
+    // R of A into the link, then (A2, B2)
+    for (int k = 0; k < 6; k++) begin
+      reads_before[k] = links[k].reads_to({pair[k], 1'b0});
+      read_serial[k]  = push_read(k, {pair[k], 1'b0});
+    end
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) fail($sformatf("%s: read R of A never entered the link", what));
+      all = 1'b1;
+      for (int k = 0; k < 6; k++) if (links[k].reads_to({pair[k], 1'b0}) == reads_before[k]) all = 1'b0;
+    end while (!all);
+    for (int k = 0; k < 6; k++) begin
+      new_pair[k] = make_pair(KIND_PLAIN);
+      push_pair(k, pair[k], new_pair[k]);
+    end
+    clocks(FULL_HOLD);
+    for (int k = 0; k < 6; k++) links[k].hold_return = 1'b0;
+    wait_idle(3000, what);
+
+    for (int k = 0; k < 6; k++) begin
+      p = k / 3;
+      if (ports[p].answer_of[read_serial[k]] !== old_pair[k][511:0])
+        fail($sformatf("%s, partition %0d: read R of A, in flight before (A2, B2), did not return A0 (interface 6.1)\n  got  %h\n  want %h",
+                       what, k, ports[p].answer_of[read_serial[k]], old_pair[k][511:0]));
+      expect_slots(k, pair[k], new_pair[k], what);
+      push_pair_reads(k, pair[k]);
+    end
+    wait_idle(3000, {what, ", read-back"});
   endtask
 
   // ==========================================================================
@@ -3251,6 +3707,7 @@ module lcu_top_tb;
 
     wait (finished);
     wait_idle(5000, "end of test");
+    $display("  rule 2: %0d write commands checked against the reads in flight at the links", rule2_writes_checked);
     $display("BENCH PASS");
     $finish;
   end
