@@ -454,6 +454,7 @@ module lcu_stage (
   logic        touch_read;
   logic        forward_want;
   logic        forward_turn;
+  logic        fwd_block;
 
   logic        act_replace;
   logic        act_lone;
@@ -521,16 +522,18 @@ module lcu_stage (
   assign head_eval = head_idle && slots_ok && !rep_stall && !write_yields;
 
   // Forwards share the job machine and the pool port with writes, and take
-  // turns with them when both are waiting.
-  assign forward_want = head_state == H_IDLE && read_fresh && read_line_hit && !read_busy;
+  // turns with them when both are waiting. A forward of a line whose unit has
+  // waited its turn against forwards is held (fwd_block, below).
+  assign forward_want = head_state == H_IDLE && read_fresh && read_line_hit && !read_busy && !fwd_block;
   assign write_acts   = head_eval && !pair_busy && !(forward_turn && forward_want);
   assign act_forward  = forward_want && (forward_turn || !(head_eval && !pair_busy));
 
   // Units of a head pair are kept from issue while that head may act on
   // them. The tail and compressor conditions are left out to keep it short,
-  // and a locked pair needs no check because its unit is locked as well.
+  // and a locked pair needs no check because its unit is locked as well. A
+  // read head whose forward is held cannot act on its line.
   assign touch_write = head_idle && slots_ok && !rep_stall && !write_yields;
-  assign touch_read  = head_state == H_IDLE && read_fresh && read_line_hit;
+  assign touch_read  = head_state == H_IDLE && read_fresh && read_line_hit && !fwd_block;
   assign touch_any   = touch_write || touch_read;
 
   always_comb begin
@@ -1143,6 +1146,73 @@ module lcu_stage (
                        reserve_ok && !merge_take_last;
   assign merge_slot  = cand_slot;
   assign merge_pair  = cand_pair;
+
+  // ==========================================================================
+  // Turns of waiting units against forwards
+  // ==========================================================================
+  // Each read of a staged line starts a forward that locks the slot until the
+  // job ends and then marks it changed, and a fresh read head of the line
+  // touches it. Reads of a line every few cycles could so keep the READY head
+  // (issue or loader) and a timed-out waiting line (merge candidate) from ever
+  // being free and unchanged in the cycles they need, and its write would never
+  // enter the link (rule 9, interface 6.2). Each of them counts the cycles in
+  // which a forward job runs while one of its slots is locked. After TURN_WAIT
+  // such cycles, new forwards of its lines are held until it is taken (or is
+  // no longer waiting), so the forward in progress ends and the unit is free
+  // and unchanged a few cycles later. Both holds start from flops.
+  localparam int TURN_WAIT = 16;
+
+  logic        fwd_job;
+  logic        ready_contend;
+  logic [3:0]  ready_age;
+  logic        ready_hold;
+  logic [31:0] stale_vec;
+  logic        stale_contend;
+  logic [3:0]  stale_age;
+  logic        stale_hold;
+  logic [31:0] stale_hold_vec;
+
+  assign fwd_job       = head_state == H_FWDREQ || head_state == H_FWD;
+  assign ready_contend = fwd_job && info_valid && (info_lock_p || (info_mate_valid && info_lock_m));
+  assign stale_vec     = wait_vec & expired;
+  assign stale_contend = fwd_job && |(stale_vec & lock);
+
+  // The READY head's count starts again when the head is taken, so a hold
+  // always belongs to the head of the cycles before, whose pair the
+  // registered read head match (info_read_match) compares.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_age  <= '0;
+      ready_hold <= 1'b0;
+    end else if (!ready_nonempty || list_pop) begin
+      ready_age  <= '0;
+      ready_hold <= 1'b0;
+    end else if (ready_contend && !ready_hold) begin
+      ready_age  <= ready_age + 4'd1;
+      ready_hold <= ready_age == 4'(TURN_WAIT - 1);
+    end
+  end
+
+  // Timed-out waiting lines are held together, until none is left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_age  <= '0;
+      stale_hold <= 1'b0;
+    end else if (!(|stale_vec)) begin
+      stale_age  <= '0;
+      stale_hold <= 1'b0;
+    end else if (stale_contend && !stale_hold) begin
+      stale_age  <= stale_age + 4'd1;
+      stale_hold <= stale_age == 4'(TURN_WAIT - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stale_hold_vec <= stale_vec;
+  end
+
+  assign fwd_block = (ready_hold && info_read_match) ||
+                     (stale_hold && |(read_line_vec & stale_hold_vec));
 
   // ==========================================================================
   // Partner check
