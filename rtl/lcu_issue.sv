@@ -268,10 +268,27 @@ module lcu_issue (
 
   // Tracker check
   // The tracker answers for one key a cycle, taking turns between the write
-  // candidates. A pair found clear stays clear while it is held from reads,
-  // which is from its entry into the compressor queue or READY until its
-  // write is picked, so the answer is kept with its key. Answers spanning a
-  // pop of the compressor queue are not used for the compressor side.
+  // candidates, and an answer covers the reads picked up to the cycle of the
+  // question. A pair found clear stays clear only while staging holds its
+  // reads: while a unit of it is READY and while it is in the compressor
+  // queue. That hold ends a few cycles after the unit is picked or popped,
+  // once its write is in the pipeline, and reads of the pair can then enter
+  // the link. A kept answer so belongs to one unit.
+  // - READY: an answer is kept only for a unit that is still READY: the copy
+  //   was stable since the question, and the unit it shows was not taken in
+  //   the cycle before, neither picked nor read out into the compressor
+  //   (the copy still shows a unit in the cycle after it is taken). It is
+  //   dropped when that unit is picked, in the cycle after it is read out
+  //   (its copy is not fresh then), when the copy shows another pair, and at
+  //   a pop of the compressor queue.
+  // - Compressor: the tag answer is recorded only while its key is in the
+  //   compressor queue and is dropped at every pop and at the hand over of
+  //   the result, where it becomes the held result's answer. That one is
+  //   replaced at the next hand over and not used once the result is picked.
+  //   Until the next pair starts, the tag still names the result handed
+  //   over; an answer recorded then is dropped at that result's pop, which
+  //   comes before the next hand over and while the pair's reads are still
+  //   held. Answers spanning a pop are not used for the compressor side.
   logic        busy_turn;
   logic        busy_for_ready;
   logic [39:7] asked_key;
@@ -286,17 +303,25 @@ module lcu_issue (
   logic        comp_answer;
   logic        ready_clear;
   logic [39:7] ready_clear_key;
+  logic        ready_take_last;
+  logic [3:0]  compq_valid_last;
+  logic        ready_loaded;
+  logic        ready_answer;
   logic        ready_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_turn      <= 1'b0;
-      busy_for_ready <= 1'b0;
-      pop_last       <= 1'b0;
+      busy_turn        <= 1'b0;
+      busy_for_ready   <= 1'b0;
+      pop_last         <= 1'b0;
+      ready_take_last  <= 1'b0;
+      compq_valid_last <= '0;
     end else begin
-      busy_turn      <= !busy_turn;
-      busy_for_ready <= busy_turn;
-      pop_last       <= compq_pop;
+      busy_turn        <= !busy_turn;
+      busy_for_ready   <= busy_turn;
+      pop_last         <= compq_pop;
+      ready_take_last  <= ready_take;
+      compq_valid_last <= compq_valid;
     end
   end
 
@@ -328,10 +353,12 @@ module lcu_issue (
       end else if (comp_answer && !asked_held && queued(asked_key, compq_valid, compq_pair)) begin
         tag_clear <= 1'b1;
       end
-      if (ready_take || compq_pop) begin
+      if (ready_take || compq_pop || ready_loaded) begin
         ready_clear <= 1'b0;
-      end else if (busy_for_ready && !busy && ready_stable) begin
+      end else if (ready_answer) begin
         ready_clear <= 1'b1;
+      end else if (ready_clear_key != ready_line[39:7]) begin
+        ready_clear <= 1'b0;
       end
     end
   end
@@ -340,13 +367,24 @@ module lcu_issue (
     if (comp_answer && !asked_held) begin
       tag_clear_key <= asked_key;
     end
-    if (busy_for_ready && !busy && ready_stable) begin
+    if (ready_answer) begin
       ready_clear_key <= ready_line[39:7];
     end
   end
 
-  assign ready_ok = (busy_for_ready && !busy && ready_stable) ||
-                    (ready_clear && ready_clear_key == ready_line[39:7]);
+  // The head unit was read out into the compressor in the cycle before when
+  // its pair entered the queue in this cycle.
+  always_comb begin
+    ready_loaded = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      ready_loaded = ready_loaded || (compq_valid[k] && !compq_valid_last[k] &&
+                                      compq_pair[k] == ready_line[39:7]);
+    end
+  end
+
+  assign ready_answer = busy_for_ready && !busy && ready_stable && !ready_take_last && !ready_loaded;
+  assign ready_ok     = ready_answer ||
+                        (ready_clear && ready_clear_key == ready_line[39:7]);
 
   assign pool_cmds      = ready_is_pair ? 2'd2 : 2'd1;
   assign pool_beats     = ready_is_pair ? 4'd8 : 4'd4;
