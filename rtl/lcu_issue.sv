@@ -268,27 +268,15 @@ module lcu_issue (
 
   // Tracker check
   // The tracker answers for one key a cycle, taking turns between the write
-  // candidates, and an answer covers the reads picked up to the cycle of the
-  // question. A pair found clear stays clear only while staging holds its
-  // reads: while a unit of it is READY and while it is in the compressor
-  // queue. That hold ends a few cycles after the unit is picked or popped,
-  // once its write is in the pipeline, and reads of the pair can then enter
-  // the link. A kept answer so belongs to one unit.
-  // - READY: an answer is kept only for a unit that is still READY: the copy
-  //   was stable since the question, and the unit it shows was not taken in
-  //   the cycle before, neither picked nor read out into the compressor
-  //   (the copy still shows a unit in the cycle after it is taken). It is
-  //   dropped when that unit is picked, in the cycle after it is read out
-  //   (its copy is not fresh then), when the copy shows another pair, and at
-  //   a pop of the compressor queue.
-  // - Compressor: the tag answer is recorded only while its key is in the
-  //   compressor queue and is dropped at every pop and at the hand over of
-  //   the result, where it becomes the held result's answer. That one is
-  //   replaced at the next hand over and not used once the result is picked.
-  //   Until the next pair starts, the tag still names the result handed
-  //   over; an answer recorded then is dropped at that result's pop, which
-  //   comes before the next hand over and while the pair's reads are still
-  //   held. Answers spanning a pop are not used for the compressor side.
+  // candidates. A pair found clear stays clear only while staging holds its
+  // reads, which is while a unit of it is READY or in the compressor queue
+  // and ends a few cycles after that unit is taken. A kept answer therefore
+  // belongs to one unit. The READY answer is recorded only while the copy
+  // is stable and its unit was not taken in the cycle before, because the
+  // copy still shows a unit for a cycle after its pick or read-out. It is
+  // dropped when the unit is taken, when the copy shows another pair and at
+  // a compressor pop. The compressor's answers are dropped at every pop and
+  // replaced at each hand over, so none outlives its pair's hold.
   logic        busy_turn;
   logic        busy_for_ready;
   logic [39:7] asked_key;

@@ -1150,16 +1150,12 @@ module lcu_stage (
   // ==========================================================================
   // Turns of waiting units against forwards
   // ==========================================================================
-  // Each read of a staged line starts a forward that locks the slot until the
-  // job ends and then marks it changed, and a fresh read head of the line
-  // touches it. Reads of a line every few cycles could so keep the READY head
-  // (issue or loader) and a timed-out waiting line (merge candidate) from ever
-  // being free and unchanged in the cycles they need, and its write would never
-  // enter the link (rule 9, interface 6.2). Each of them counts the cycles in
-  // which a forward job runs while one of its slots is locked. After TURN_WAIT
-  // such cycles, new forwards of its lines are held until it is taken (or is
-  // no longer waiting), so the forward in progress ends and the unit is free
-  // and unchanged a few cycles later. Both holds start from flops.
+  // Each read of a staged line starts a forward that locks the slot and then
+  // marks it changed, so reads every few cycles could keep the READY head and
+  // a timed-out waiting line from ever being free and unchanged, and their
+  // write from ever entering the link. Each of them counts the cycles in which
+  // a forward runs while one of its slots is locked, and after TURN_WAIT such
+  // cycles new forwards of its lines are held until it is taken.
   localparam int TURN_WAIT = 16;
 
   logic        fwd_job;
