@@ -194,7 +194,10 @@ The cases of the second review and the decision on each are given below.
      - high
      - Fixed. Once a write of a pair is ready to issue, new reads of the pair are held until it
        has entered the link, and reads in flight and their replays finish first (2.6 rule 9).
-     - ``+test=hazards``
+       Reads of a staged line are answered from staging, and once the READY unit or a
+       timed-out line of that line has waited 16 cycles against them, new reads of it are held
+       until it is taken.
+     - ``+test=hazards`` (writes held off by reads of their line)
 
 3 Cases of the review of the changed plan
 =========================================
@@ -1147,3 +1150,61 @@ below.
      - Fixed. The comment says that half the pins now stand on M6. The report has 807 M7
        keep-outs in all and 801 of them over row 0, and the scripts and documents give 801.
      - none
+
+16 Review of the turn of waiting units against forwards
+========================================================
+
+Rule 9 gained an exception (specification 2.6): a READY head or a lone line past its window
+that has waited 16 cycles against forwards of its lines from staging holds new reads of its
+pair or line until it is taken or its merge read is sent. A review of the changed rule, given
+the requirements and sections 2 and 3 of the specification and section 6 of the interface,
+gave the four cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - R15-1
+     - The plan released the held reads of lines past their window only when every such line
+       had its merge read. A read of line X could so be held until X had left staging and
+       its write waited for credits, and then, first held before that write was ready, go to
+       memory ahead of it and return data older than earlier reads of X.
+     - high
+     - Fixed in the plan, which was wrong against the RTL. A read waits only while its own
+       line is past its window and has no merge read (the hold follows each line's state),
+       and a released read is decided again as a new read, so rule 9 holds it behind the
+       write that is then ready to issue.
+     - ``+test=hazards`` (writes held off by reads, with every read's data checked); the
+       case itself is not simulated
+   * - R15-2
+     - With the release after every line's merge read, a read waits on unrelated pairs, and
+       the deadlock argument of 3.1 and rule 9's "waits only for" no longer hold.
+     - medium
+     - Fixed with R15-1. The argument of 3.1 now lists the unit to be taken and the line's
+       own merge read. A line whose merge read waits behind a pair write of its pair that
+       waits for completion room holds its reads as 6.3 states for such a pair.
+     - none
+   * - R15-3
+     - The trigger was undefined. Counted as consecutive blocked cycles it never fires at a
+       read every 8 cycles, counted on the wrong unit it holds the wrong reads, and counted on
+       any served read it stalls the read FIFO for a line that waits on pool space.
+     - medium
+     - Fixed in the plan. The count is of cycles in which a forward runs while a slot of the
+       unit is locked, kept from the cycle the unit becomes the READY head (or its window
+       ends) until it is taken, so gaps between reads do not restart it. A lone line that
+       waits on pool space while reads of it are forwarded still holds them once counted;
+       that costs only latency, since a merge read always has its reserved slot.
+     - ``+test=hazards`` (reads every 4, 6 and 8 cycles)
+   * - R15-4
+     - The new row of interface 6.2 said that reads are held until the write is taken for
+       issue, which a testbench could read as letting a read go to memory ahead of the write,
+       and it left out the read FIFO.
+     - low
+     - Fixed. The row says that the read FIFO waits with a held read and that a released read
+       is served as a new read and returns the written data.
+     - ``+test=hazards``

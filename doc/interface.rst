@@ -813,6 +813,14 @@ its read-out into the compressor starts. A later write to it is a new write.
    * - Reads of a line arriving continuously while a write to its partner is ready to issue
      - New reads of the pair are held. Reads already in flight and their replays finish, and
        the write then enters the link and completes.
+   * - Reads of a staged line arriving continuously
+     - They are answered from staging. Once the line's write has waited 16 cycles against
+       them, ready to issue or waiting for its merge read, new reads of the pair (of the line
+       alone, while it waits for its merge read) are held, and the read FIFO with them, until
+       the write is taken for issue or its merge read is sent. A held read is then served as a
+       new read: from staging if its line is still staged, else after the write has entered
+       the link, as a read of a pair whose write is ready to issue, so it returns the written
+       data. The write enters the link and completes while the reads go on.
    * - Replay in flight, then a write to either line of the pair
      - The write is staged and not issued until the replay has returned. The replayed read
        returns the old data. Its partner line is sent only if the write is to the requested

@@ -317,14 +317,21 @@ returns.
    issue, new memory reads of P (fabric reads and merge reads) are held until that write has entered
    the link or has failed on a full collision set. Reads already in flight and their replays
    are not held and finish first. A read of a staged line is served under rule 1 and is not
-   held. A held fabric read waits only for the writes of P that are in the compressor or
+   held, with one exception that keeps such reads from holding off the write. The head of
+   READY counts the cycles in which a forward from staging runs while one of its slots is
+   locked, from the cycle it becomes the head until it is taken, and after 16 such cycles
+   new reads of its pair wait at the head of the read FIFO until it is taken for issue or
+   read out into the compressor. The lone lines whose window has ended and whose merge read
+   is not yet sent share one such count, and after 16 cycles new reads of each of these
+   lines wait until that line's merge read is sent. A read that so waits is then decided as
+   a new read, under rule 1 if its line is still staged and under this rule if not. A held fabric read waits only for the writes of P that are in the compressor or
    ready to issue when it is first held. Later writes of P wait for the read, so a write of P
    at the head of the write header FIFO is not taken while that read is held. A held fabric read
    stalls the read request FIFO (R2-3, R2-5, R7-2).
 
 Rule 9 closes three cases. A merge read can no longer overtake an older pair write that waits
 in the compressor, which would lose a completed write. Reads that keep arriving for one line
-can no longer hold off a write to its partner forever, and writes that keep arriving for one
+can no longer hold off a write to that line or to its partner forever, and writes that keep arriving for one
 pair can no longer hold off a read of it forever.
 
 2.7 Resets
@@ -436,8 +443,9 @@ every four cycles. A read of a staged line is forwarded by the job machine that 
 and streams writes, so it waits for the write job in progress and takes turns with the write
 head when both wait. A held head is not passed over, which cannot deadlock, because a held
 write waits only for pool slots that merges free or for a held read of its pair, and a held
-read only for tracker entries or for a write that is already in the compressor or ready to
-issue.
+read only for tracker entries, for a write that is already in the compressor or ready to
+issue, or, under the exception of rule 9, for a READY unit to be taken or a lone line's merge
+read to be sent.
 
 ``lcu_resp`` sends a completion only while no partner line is counted. ``lcu_tail`` signals
 its decision to send a partner line when the line is granted the read-data queue, and the

@@ -2694,7 +2694,7 @@ module lcu_top_tb;
     wait_idle(3000, {what, ", read-back"});
   endtask
 
-  // The report's sequence at LANES = 4. Pair P = (A0, B0) is stored compressed and its
+  // A pair write behind a held read, with a full set. Pair P = (A0, B0) is stored compressed and its
   // collision set is full. The compressor is kept busy: the pair write of Z waits in it for a
   // read of Z that the scheduler holds, and three more pairs follow. (A1, B1), with A1's tail
   // equal to the even marker, is then written plain from READY, fails on the full set, and
