@@ -1918,6 +1918,7 @@ module lcu_top_tb;
     test_held_read_stream();
     test_partner_before_completion();
     test_write_held_by_reads();
+    reads_inside_window();
   endtask
 
   // ==========================================================================
@@ -2569,6 +2570,65 @@ module lcu_top_tb;
         fail($sformatf("%s, partition %0d: line B read back without B1\n  got  %h\n  want %h", what, k,
                        ports[p].answer_of[readback_odd[k]], new_line[k]));
     end
+  endtask
+
+  // ==========================================================================
+  // Reads of a line still inside its window
+  // ==========================================================================
+  // Spec 2.6 rule 9 holds forwards only for the READY head and for lone lines whose window
+  // has ended. A lone line A that is still inside a long WINDOW is read every few cycles, so
+  // that forwards keep its slot locked, and every read must come back from staging within
+  // FRESH_READ_BOUND cycles of its presentation. A lone line of another pair is taken first,
+  // so that A waits in pool slot 1.
+  localparam int FRESH_WINDOW     = 400;
+  localparam int FRESH_READS      = 24;
+  localparam int FRESH_PERIOD     = 6;
+  localparam int FRESH_READ_BOUND = 60;
+
+  task automatic reads_inside_window();
+    logic [39:7]  pair [6];
+    logic [511:0] line [6];
+    longint       serial [6][FRESH_READS];
+    longint       write_serial [6];
+    longint       start_edge;
+    longint       waited;
+    longint       worst;
+    int           p;
+
+    set_window(FRESH_WINDOW);
+    for (int k = 0; k < 6; k++) begin
+      pair[k] = pair_of(42, k);
+      line[k] = rnd_line();
+      void'(push_write(k, line_of(42, 8 + k, 1'b1), rnd_line()));
+      write_serial[k] = push_write(k, {pair[k], 1'b0}, line[k]);
+    end
+    for (int k = 0; k < 6; k++) wait_accepted(k, write_serial[k], 500, "lone line inside its window");
+
+    start_edge = cycle + 8;
+    for (int n = 0; n < FRESH_READS; n++)
+      for (int k = 0; k < 6; k++)
+        serial[k][n] = push_read(k, {pair[k], 1'b0}, ERROR_NO, 1'b0, start_edge + FRESH_PERIOD * n);
+    for (int k = 0; k < 6; k++)
+      wait_done(k, serial[k][FRESH_READS - 1], FRESH_PERIOD * FRESH_READS + FRESH_WINDOW, "reads inside the window");
+
+    worst = 0;
+    for (int k = 0; k < 6; k++) begin
+      p = k / 3;
+      if (ports[p].is_done(write_serial[k]))
+        fail($sformatf("partition %0d: lone line completed before its window of %0d cycles ended", k, FRESH_WINDOW));
+      for (int n = 0; n < FRESH_READS; n++) begin
+        waited = ports[p].answer_edge_of[serial[k][n]] - ports[p].present_edge_of[serial[k][n]];
+        if (ports[p].answer_of[serial[k][n]] !== line[k])
+          fail($sformatf("partition %0d: read %0d of the lone line inside its window returned other data\n  got  %h\n  want %h",
+                         k, n, ports[p].answer_of[serial[k][n]], line[k]));
+        if (waited > worst) worst = waited;
+        if (waited > FRESH_READ_BOUND)
+          fail($sformatf("partition %0d: read %0d of lone line %h inside its window answered %0d cycles after it was presented (bound %0d)",
+                         k, n, {pair[k], 7'b0}, waited, FRESH_READ_BOUND));
+      end
+    end
+    $display("  reads inside the window: longest wait %0d cycles (bound %0d)", worst, FRESH_READ_BOUND);
+    wait_idle(FRESH_WINDOW + 3000, "lone lines inside their window");
   endtask
 
   task automatic test_write_held_by_reads();
