@@ -144,6 +144,14 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 72     lcu_top      repair       +4.1      0.00       +7.6      -         -        256,878 die  68_top_route_fabric_columns.rst
 72     lcu_top      groute       -110.9    -23.20     -30.3     0         -        256,878 die  68_top_route_fabric_columns.rst
 72     lcu_top      groute rep   -0.1      -0.0001    +5.0      0         -        256,878 die  68_top_route_fabric_columns.rst
+73     both         mutants      -         -          -         -         -        -            73_staging_issue_mends.rst
+73     lcu_channel  repair       +7.0      0          +7.4      -         -        28,420 die   73_staging_issue_mends.rst
+73     lcu_channel  groute rep   +4.0      0          +1.4      0         -        28,420 die   73_staging_issue_mends.rst
+73     lcu_channel  route p0     -         -          -         -         23,972   28,420 die   73_staging_issue_mends.rst
+74     lcu_channel  repair       -34.7     -0.052     +5.3      -         -        28,420 die   73_staging_issue_mends.rst
+74     lcu_channel  groute rep   -9.7      -0.011     -9.1      0         -        28,420 die   73_staging_issue_mends.rst
+74     lcu_channel  route p1     -         -          -         -         5,867    28,420 die   73_staging_issue_mends.rst
+75     lcu_channel  route p2     -         -          -         -         4,595    28,420 die   73_staging_issue_mends.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -207,3 +215,8 @@ copies kept apart, to its global route in a separate work tree; run 71 repeated 
 route stage with a changed port clock step, which gave the same figures, and has no row.
 Run 72 is run 70's netlist placed at a target density of 0.35 (commit 9eec3e1) to its global
 route in a separate build folder.
+Run 73 is the partition made again at commit 44d3096 on a replaced host and stopped in its
+second router pass; its mutants row is the bench's mutant check on commit c229d75, with the
+staging and issue mends. Run 74 is the partition on the mended RTL (commit b39dadd), stopped
+by the host's memory in its third router pass, and run 75 the same route started again on
+ten threads and stopped after its third pass (p2).

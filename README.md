@@ -23,18 +23,20 @@ rose from 0.649 to 0.792 beats a cycle against the goal of 0.95: plain lines mov
 cycle each way, and what holds compressed pairs is the odd slot replays on the scheduler link
 when the scheduler returns an odd slot before its even one.
 
-The partition is signed off: `SIGNOFF PASS lcu_channel` with 28 checks (run 63,
-`runs/62_partition_again_port_clocks.rst`), on the layout that `make lcu_channel-final
-abstract` built from synthesis at commit 1ecfd21 on the current host (run 62). That layout was
-routed with no violation after six passes, repaired by its ECO stage on the routed database and
-routed again whole with no violation after eight, and its final stage moves the one driver of
-the scan enable pins that were left near the slew limit to its SLVT flavour before it writes
-the database. Setup +5.6 ps, hold +1.8 ps, IR drop 0.76%, every recorded figure as in the
-earlier sign-off of the same RTL (run 30, commit 211654e), where the size check counted 77,934
-cells under the ceiling of 78,000, worst slew 0.3189 ns at FF against 0.32 and clock pin slew
-47.1 ps. Its hand-off views read back in plain OpenSTA with the same slacks (run 30). Its
-routed layout is `runs/lcu_channel_routed.png`. The chip-rule script still counts 773 trunk
-shapes off M5 and M6 on it.
+The partition is not signed off on the current RTL. Commits 963b11a and 0f15ed3 mended two
+faults of its staging and issue logic: reads of a staged line every few cycles kept that
+line's write from ever entering the scheduler link, and a pair write could enter the link
+while a read of its pair was in flight. The bench checks both (run 73,
+`runs/73_staging_issue_mends.rst`), and the shift mode now times `scan_en`. The partition on
+the mended RTL was routed in detail for three passes, which left 34,732, 5,867 and 4,595
+violations (run 75), and was stopped there, so it has no final layout yet, and has not been through sign-off. Its mutant check catches 25
+of 30 against 26, because the draw moved with the mends and three of its survivors change no
+output that the bench can see, which no proof has settled. Its last sign-off, `SIGNOFF PASS
+lcu_channel` with 28 checks (run 63, `runs/62_partition_again_port_clocks.rst`), was of the
+layout built at commit 1ecfd21, before the mends: setup +5.6 ps, hold +1.8 ps, IR drop 0.76%,
+worst slew 0.3189 ns at FF against 0.32 (run 30). That layout's picture is
+`runs/lcu_channel_routed.png`, and the chip-rule script counts 773 trunk shapes off M5 and M6
+on it.
 
 The top is not signed off. Runs 44 to 55 (`runs/44_top_fabric_pins_port_regions.rst`) put
 the fabric pins within the spine's height, the port logic in regions at the spine's west end,
@@ -67,8 +69,10 @@ first request pins. After the second pass the spine's violations lay along the f
 partition pins, where global placement packed the link logic to 52 to 64% density. The top made again from synthesis with the configuration copies kept
 apart (commit 499c92a, run 70) ends its repair on the global routes at -9.9 ps of setup with
 hold met, and placed at a target density of 0.35 instead of 0.5 (commit 9eec3e1, run 72),
-which brings those bands to 38 to 47%, at -0.1 ps with hold +5.0 ps and no overflow. The top has not been routed to the end, and its sign-off figures below are those of
-run 16, whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
+which brings those bands to 38 to 47%, at -0.1 ps with hold +5.0 ps and no overflow. Those
+runs read the partition's views from before the staging and issue mends, and the top has not
+been laid out on the mended partition. The top has not been routed to the end, and its
+sign-off figures below are those of run 16, whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
 
 
 ## Targets and results
@@ -81,15 +85,15 @@ names the run of each. Bench, coverage and mutant figures come from
 |---|---|---|---|---|
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,748 after synthesis (run 49); 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 30 | met (ceiling) |
 | Top cells | 15,000 estimate (ceiling 30,000) | 36,485 after synthesis (commit 276bfb0) | 53 | estimate missed, ceiling to be judged by the size check |
-| Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off) | 63 | met |
-| Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off) | 63 | met |
-| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS and slew pass in sign-off (run 63); worst slew 0.3189 ns at FF (run 30) | 63, 30 | met |
+| Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off, RTL before the mends); on the current RTL -9.7 ps after the repair on the global routes, not routed to the end (run 74) | 63, 74, 75 | met before the mends, open |
+| Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off, RTL before the mends); on the current RTL -9.1 ps after the repair on the global routes (run 74) | 63, 74, 75 | met before the mends, open |
+| Partition routing, LVS, DRC, slew | clean, 0.32 ns | before the mends, no router violation, and routing, DRC, LVS and slew pass in sign-off (run 63), worst slew 0.3189 ns at FF (run 30); on the current RTL 4,595 router violations after three passes, stopped (run 75) | 63, 30, 75 | met before the mends, open |
 | Setup, top, SS with OCV | 0 ps | +4.1 ps at the repair stage and -0.1 ps (TNS -0.1 ps, hold +5.0 ps) after the repair on the global routes, on the partition's final views (run 72, commit 9eec3e1); sign-off on older RTL: -681 ps at the response merge (run 16) | 72, 16 | open |
 | Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 523 after ten, 494 of them at one corner of `u_chan3` (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
 | Read latency | at most 10 cycles | 10 cycles for a compressed pair and a replay, 9 for a plain line (specification 3.3) | bench | met, no margin |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 at `LANES` = 4 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808); `LANES` = 2 in specification 8.7 | bench | open after three attempts (R2-4, runs 17 and 18) |
-| RTL line and branch coverage | 90% | 99.4% / 99.0% (partition), 98.6% / 98.1% (top) | CI | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 26 of 30 and 18 of 20 (commit 097e410), top 26 of 30 and 17 of 20 (commit 276bfb0) | CI | met |
+| RTL line and branch coverage | 90% | 99.8% / 99.3% (partition), 99.0% / 98.5% (top), commit c229d75 | CI | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 and 18 of 20, top 26 of 30 and 16 of 20 (commit c229d75) | CI | top met, partition open |
 | Partition utilization at start | 50% | 51.7% (24,731 um2 of rows in the frozen outline) | 21 | met (within 2 points) |
 | Plain channels | at most 12 um | 10.008 um | 16 | met (`make targets-lcu_top`) |
 | SLVT cells | at most 35% | 10.9% (signed-off partition), 22.0% (routed top on the previous RTL) | 30, 16 | met |
@@ -104,28 +108,29 @@ names the run of each. Bench, coverage and mutant figures come from
 ## Closed and open
 
 Closed: the specification and interface (`doc/`), with the four port channels; the design
-review table with fourteen reviews and the model check, and both Murphi models run again on the
+review table with fifteen reviews and the model check, and both Murphi models run again on the
 split channels (`make model`); the whole RTL at full size; the self-checking testbench with
 twelve runs, including same-cycle reads and writes of one line and one pair, a read held
-under a stream of writes to its pair, and read data held at the port for 600 cycles;
+under a stream of writes to its pair, writes under a stream of reads of their line, a check
+of ordering rule 2 on every scheduler link, and read data held at the port for 600 cycles;
 constraints by level and mode; the make-driven flow of both levels to GDS; the hand-off views
 of both levels with their rule report and read-back (`make handoff`, `make handoff-check`, run
-19, on the layouts of runs 15 and 16); the partition on the current RTL routed, repaired by its ECO stage and
-routed again, and signed off (`SIGNOFF PASS`, run 63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30);
+19, on the layouts of runs 15 and 16); the partition on the RTL before the staging and issue
+mends routed, repaired by its ECO stage and routed again, and signed off (`SIGNOFF PASS`, run
+63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30);
 the top's global route with no overflow and setup within 0.1 ps after its repair on the
 current RTL and the partition's final views (run 72); the project's own
 checks and CI.
 
-Open: the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
+Open: the partition's layout and sign-off on the mended RTL (run 75); the `scan_en` paths
+of the shift mode, which only a sign-off on routed layouts judges; the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
 top's detailed route (523 violations when stopped after ten passes of the current plan, run
 69), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
-ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; thirteen
-surviving mutants: eleven as in run 23, ten of them with a reason why the ports cannot see
-them, a top survivor on the completion credits' start, which the pins cannot show, since
-in simulation every partition leaves reset in the top's cycle (run 37), and one in the
-counter read's register compare of partition 5, which no read can show, since a later compare
-of the same select decides (run 53); and the review findings that are not fixed
+ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; the
+partition's mutant check at 25 of 30, whose five survivors in the draw over all modules are
+two long-standing ones and three that change no output by reading of the RTL (run 73), and
+the top's eight survivors, which pass its bars and were not all traced; and the review findings that are not fixed
 (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
 
 ## Use
