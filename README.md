@@ -11,8 +11,10 @@ partitions and holds the AHB-Lite registers. It is built in ASAP7 at 1.066 GHz (
 ![Top placed, after its repair stage (run 53); flops orange, other cells blue](runs/lcu_top_placed.png)
 
 The design is not signed off. The RTL was frozen at commit ff4a4b3 (specification 8.8), and
-every change since has a report, a review row or a failing test as its reason. The latest
-changes split each fabric port and each partition link into four channels (write requests
+every change since has a report, a review row or a failing test as its reason. The newest
+two keep reads of a staged line from holding off its write and keep a pair write out of the
+scheduler link while a read of its pair is in flight (run 73). Earlier changes split each
+fabric port and each partition link into four channels (write requests
 with their line, narrow read requests, read data, narrow write completions), so that line
 data alone use the wide channels (R2-4); let staging decide a read beside a write job and the
 tail decide the next line while the current one streams (runs 17 and 18); give the top's
