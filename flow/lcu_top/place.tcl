@@ -141,6 +141,21 @@ foreach box $partition_boxes {
     }
 }
 
+# The first request pins of u_chan3 stand 4 um from its west edge, and the
+# wires of u_fab1's first links meet the arm's last cells there. After ten
+# router passes 494 of 523 violations lay within x = 28 to 34 um and y = 180
+# to 187 um (run 69), so the rows over that corner take no cells.
+set dbu_per_um [$block getDbUnitsPerMicron]
+set corner_box {}
+foreach box $partition_boxes {
+    lassign $box x1 y1 x2 y2
+    if {2 * $y2 < [$bounds yMin] + [$bounds yMax] && ($corner_box eq "" || $x1 < [lindex $corner_box 0])} {
+        set corner_box [list [expr {$x1 - 2 * $dbu_per_um}] $y2 [expr {$x1 + 8 * $dbu_per_um}] [expr {$y2 + 8 * $dbu_per_um}]]
+    }
+}
+odb::dbBlockage_create $block {*}$corner_box
+puts "place: request corner of the first row 0 partition blocked, [join [lmap value $corner_box {expr {$value / double($dbu_per_um)}}] { }] um"
+
 # The channel rows lose their end caps and taps with the rows.
 proc inside_channel {box} {
     foreach channel $::channels {
