@@ -152,6 +152,7 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 74     lcu_channel  groute rep   -9.7      -0.011     -9.1      0         -        28,420 die   73_staging_issue_mends.rst
 74     lcu_channel  route p1     -         -          -         -         5,867    28,420 die   73_staging_issue_mends.rst
 75     lcu_channel  route p2     -         -          -         -         4,595    28,420 die   73_staging_issue_mends.rst
+76     lcu_channel  mutants      -         -          -         -         -        -            76_partition_mutant_survivors.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO

@@ -32,8 +32,8 @@ while a read of its pair was in flight. The bench checks both (run 73,
 `runs/73_staging_issue_mends.rst`), and the shift mode now times `scan_en`. The partition on
 the mended RTL was routed in detail for three passes, which left 34,732, 5,867 and 4,595
 violations (run 75), and was stopped there, so it has no final layout yet, and has not been through sign-off. Its mutant check catches 25
-of 30 against 26, because the draw moved with the mends and three of its survivors change no
-output that the bench can see, which no proof has settled. Its last sign-off, `SIGNOFF PASS
+of 30 against 26, because the draw moved with the mends, and none of its five survivors can
+be caught by a sequence that the interface allows (run 76). Its last sign-off, `SIGNOFF PASS
 lcu_channel` with 28 checks (run 63, `runs/62_partition_again_port_clocks.rst`), was of the
 layout built at commit 1ecfd21, before the mends: setup +5.6 ps, hold +1.8 ps, IR drop 0.76%,
 worst slew 0.3189 ns at FF against 0.32 (run 30). That layout's picture is
@@ -130,8 +130,8 @@ heads and the tail's early decision; compressed pairs are held by odd slot repla
 top's detailed route (523 violations when stopped after ten passes of the current plan, run
 69), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; the
-partition's mutant check at 25 of 30, whose five survivors in the draw over all modules are
-two long-standing ones and three that change no output by reading of the RTL (run 73), and
+partition's mutant check at 25 of 30, whose five survivors in the draw over all modules no
+legal input sequence catches (run 76), and
 the top's eight survivors, which pass its bars and were not all traced; and the review findings that are not fixed
 (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
 
