@@ -27,8 +27,12 @@ report_tns
 # an INVx1 at 513 ps of slew into a response register), so slew and setup are
 # repaired on them. Hold is repaired at SS and FF when CORNERS names both,
 # first in a pass that keeps setup, as at the repair stage.
+#
+# Every failing endpoint is repaired, not only the worst. The 435 response
+# registers behind one fabric ready share its buffer tree, and with the worst
+# alone the stage ended at -66.3 ps, against -21.1 ps with all of them (run 78).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -max_iterations 40 -repair_tns 0 -skip_gate_cloning \
+repair_timing -setup -setup_margin 5 -max_iterations 40 -repair_tns 100 -skip_gate_cloning \
     -max_utilization 75
 source flow/lcu_top/hold_marks.tcl
 mark_fabric_stems 1
