@@ -726,6 +726,12 @@ global placement. The pins are taken in turn along the edge, so each column hold
 pin and the drops of neighbouring tracks lie 4 um apart. After the repair stage the same strip
 holds 1,875 buffers, and the slacks are unchanged (run 69).
 
+The request band of ``u_chan3`` begins 4 um from its west edge, so the wires of the first
+fabric port's first links reach its first pins at the corner where the arm's rows end. After
+ten router passes 494 of the 523 violations left lay in x = 28 to 34 um and y = 180 to 187 um
+(run 69). A placement blockage of 10 x 8 um, from 2 um west of the partition to 8 um east of
+its edge and 8 um up from its pin edge, keeps cells out of that corner.
+
 The placement of run 21 gave the figures below.
 
 .. list-table::
