@@ -153,6 +153,15 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 74     lcu_channel  route p1     -         -          -         -         5,867    28,420 die   73_staging_issue_mends.rst
 75     lcu_channel  route p2     -         -          -         -         4,595    28,420 die   73_staging_issue_mends.rst
 76     lcu_channel  mutants      -         -          -         -         -        -            76_partition_mutant_survivors.rst
+77     lcu_channel  route        -         -          -         -         0        28,420 die   77_partition_mended_signoff.rst
+77     lcu_channel  eco          -18.5     -0.094     -8.8      -         -        28,420 die   77_partition_mended_signoff.rst
+77     lcu_channel  eco route    -6.0      -0.015     +2.8      -         0        28,420 die   77_partition_mended_signoff.rst
+77     lcu_channel  final        -6.0      -0.015     +3.0      -         0        28,420 die   77_partition_mended_signoff.rst
+77     lcu_channel  sign-off     -6.0      -0.015     +3.0      0         0        28,420 die   77_partition_mended_signoff.rst
+78     lcu_top      repair       +4.0      0.00       +6.7      -         -        256,878 die  77_partition_mended_signoff.rst
+78     lcu_top      groute       -102.8    -10.61     -5.4      0         -        256,878 die  77_partition_mended_signoff.rst
+78     lcu_top      groute rep   -21.1     -0.058     +4.9      0         -        256,878 die  77_partition_mended_signoff.rst
+78     lcu_top      route p0     -         -          -         -         33,830   256,878 die  77_partition_mended_signoff.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -166,7 +175,7 @@ from run 06, and ``lcu_top_placed.png`` from run 53's repair stage database by t
 commands. ``lcu_top_congestion.png`` is the overflow of run 31's global route of the top at its
 5th congestion iteration (359 in 260 gcells, in the west arm beside the spine's mouth and at
 the partitions' west edges), drawn by ``flow/congestion_map.py``. ``lcu_channel_routed.png``
-is run 30's GDS, drawn by ``make layout-picture``.
+is run 77's GDS, drawn by ``make layout-picture``.
 Run 24's top groute row is the router's congestion report at its 25th iteration, since the
 run was lost with its machine before it ended; run 25's route row is the ECO stage's
 extraction of the routed partition before its edits.
@@ -221,3 +230,9 @@ second router pass; its mutants row is the bench's mutant check on commit c229d7
 staging and issue mends. Run 74 is the partition on the mended RTL (commit b39dadd), stopped
 by the host's memory in its third router pass, and run 75 the same route started again on
 ten threads and stopped after its third pass (p2).
+Run 77 is the mended partition from run 74's global route to its sign-off on the committed
+flow; its eco row is the ECO stage's extraction of the routed partition before its edits.
+Run 78 is the top on the views of run 77's routes before the ECO, in a separate build folder;
+its groute row is timed at the end of the global route stage, before the repair on the
+global routes, and its route row is the router's count after its last pass before it was
+stopped.

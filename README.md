@@ -29,16 +29,22 @@ The partition is not signed off on the current RTL. Commits 963b11a and 0f15ed3 
 faults of its staging and issue logic: reads of a staged line every few cycles kept that
 line's write from ever entering the scheduler link, and a pair write could enter the link
 while a read of its pair was in flight. The bench checks both (run 73,
-`runs/73_staging_issue_mends.rst`), and the shift mode now times `scan_en`. The partition on
-the mended RTL was routed in detail for three passes, which left 34,732, 5,867 and 4,595
-violations (run 75), and was stopped there, so it has no final layout yet, and has not been through sign-off. Its mutant check catches 25
-of 30 against 26, because the draw moved with the mends, and none of its five survivors can
-be caught by a sequence that the interface allows (run 76). Its last sign-off, `SIGNOFF PASS
-lcu_channel` with 28 checks (run 63, `runs/62_partition_again_port_clocks.rst`), was of the
-layout built at commit 1ecfd21, before the mends: setup +5.6 ps, hold +1.8 ps, IR drop 0.76%,
-worst slew 0.3189 ns at FF against 0.32 (run 30). That layout's picture is
-`runs/lcu_channel_routed.png`, and the chip-rule script counts 773 trunk shapes off M5 and M6
-on it.
+`runs/73_staging_issue_mends.rst`). The mended partition was routed to no violation, repaired
+by its ECO stage, routed again to no violation and signed off (run 77, commit b39dadd,
+`runs/77_partition_mended_signoff.rst`). Sign-off fails on two checks. Setup misses by
+5.98 ps on three clock gate enables, and the test enable pins of up to 44 clock gate copies
+reach 0.4256 ns of slew against 0.32, behind one scan enable buffer whose wire spans 83 of
+them. Hold (+3.0 ps), LVS, DRC, routing, IR drop, equivalence, crossings and gate simulation
+pass, and the shift mode, which now leaves `scan_en` free, meets setup and hold, so `scan_en`
+is timed and met at this level. Both misses need another ECO round and a whole new detailed
+route. The partition's mutant check catches 25 of 30 against 26, because the draw moved with
+the mends, and none of its five survivors can be caught by a sequence that the interface
+allows (run 76). Its last `SIGNOFF PASS lcu_channel`, with 28 checks (run 63,
+`runs/62_partition_again_port_clocks.rst`), was of the layout built at commit 1ecfd21, before
+the mends: setup +5.6 ps, hold +1.8 ps, IR drop 0.76%. The picture
+`runs/lcu_channel_routed.png` is run 77's GDS. On that layout the project's scan shift simulation
+flushes all 20 chains and the target check passes, and the chip-rule script counts 739 trunk
+shapes off M5 and M6 (773 on run 62's).
 
 The top is not signed off. Runs 44 to 55 (`runs/44_top_fabric_pins_port_regions.rst`) put
 the fabric pins within the spine's height, the port logic in regions at the spine's west end,
@@ -72,9 +78,13 @@ partition pins, where global placement packed the link logic to 52 to 64% densit
 apart (commit 499c92a, run 70) ends its repair on the global routes at -9.9 ps of setup with
 hold met, and placed at a target density of 0.35 instead of 0.5 (commit 9eec3e1, run 72),
 which brings those bands to 38 to 47%, at -0.1 ps with hold +5.0 ps and no overflow. Those
-runs read the partition's views from before the staging and issue mends, and the top has not
-been laid out on the mended partition. The top has not been routed to the end, and its
-sign-off figures below are those of run 16, whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
+runs read the partition's views from before the staging and issue mends. On the views of the
+mended partition's routes (run 78, in a separate build folder), with the rows over `u_chan3`'s
+first request pins kept free of cells and every failing endpoint repaired on the global
+routes (commit 922e72e), the top ends that repair at -21.1 ps with hold +4.9 ps and no
+overflow, and its router left 33,830 violations after its first pass (run 69: 41,971) before it was stopped.
+The top has not been routed to the end, and its sign-off figures below are those of run 16,
+whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
 
 
 ## Targets and results
@@ -87,10 +97,10 @@ names the run of each. Bench, coverage and mutant figures come from
 |---|---|---|---|---|
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,748 after synthesis (run 49); 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 30 | met (ceiling) |
 | Top cells | 15,000 estimate (ceiling 30,000) | 36,485 after synthesis (commit 276bfb0) | 53 | estimate missed, ceiling to be judged by the size check |
-| Setup, partition, SS with OCV | 0 ps | +5.6 ps (sign-off, RTL before the mends); on the current RTL -9.7 ps after the repair on the global routes, not routed to the end (run 74) | 63, 74, 75 | met before the mends, open |
-| Hold, partition | 0 ps | +1.8 ps at SS, TT and FF (sign-off, RTL before the mends); on the current RTL -9.1 ps after the repair on the global routes (run 74) | 63, 74, 75 | met before the mends, open |
-| Partition routing, LVS, DRC, slew | clean, 0.32 ns | before the mends, no router violation, and routing, DRC, LVS and slew pass in sign-off (run 63), worst slew 0.3189 ns at FF (run 30); on the current RTL 4,595 router violations after three passes, stopped (run 75) | 63, 30, 75 | met before the mends, open |
-| Setup, top, SS with OCV | 0 ps | +4.1 ps at the repair stage and -0.1 ps (TNS -0.1 ps, hold +5.0 ps) after the repair on the global routes, on the partition's final views (run 72, commit 9eec3e1); sign-off on older RTL: -681 ps at the response merge (run 16) | 72, 16 | open |
+| Setup, partition, SS with OCV | 0 ps | -5.98 ps on three clock gate enables (sign-off of the mended RTL, run 77); +5.6 ps before the mends (run 63); the shift mode with `scan_en` free meets setup | 77, 63 | open |
+| Hold, partition | 0 ps | +3.0 ps at FF, both modes (sign-off, run 77) | 77 | met |
+| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation, routing, DRC and LVS pass in sign-off (run 77); slew 0.4256 ns at FF on up to 44 clock gate test enable pins | 77 | routing, LVS, DRC met; slew open |
+| Setup, top, SS with OCV | 0 ps | -21.1 ps (TNS -58 ps, hold +4.9 ps) after the repair on the global routes, on the views of the mended partition's routes (run 78, commit 922e72e); -0.1 ps on the views before the mends (run 72); sign-off on older RTL: -681 ps at the response merge (run 16) | 78, 72, 16 | open |
 | Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 523 after ten, 494 of them at one corner of `u_chan3` (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
 | Read latency | at most 10 cycles | 10 cycles for a compressed pair and a replay, 9 for a plain line (specification 3.3) | bench | met, no margin |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 at `LANES` = 4 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808); `LANES` = 2 in specification 8.7 | bench | open after three attempts (R2-4, runs 17 and 18) |
@@ -103,8 +113,8 @@ names the run of each. Bench, coverage and mutant figures come from
 | Flat timing, both levels | 0 ps | on the previous layouts: setup -681 ps at SS, hold -15.8 ps at FF (`make flat-timing`) | 16 | open |
 | Scan chains | one clock each, at most 1,000 flops | partition 20 of 916 or 917 flops (run 21), the signed-off partition's 20 chains flushed in 980 shift cycles (run 30), all 141 chains of the routed top on the previous RTL flushed (run 16) | 21, 30, 16 | met |
 | Control outputs after reset | no unknown value | 28 outputs known from the second reset edge (`make four-state`) | CI | met |
-| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.76% (sign-off, run 63); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 63, 16 | partition met, top and sum open |
-| Chip-rule count | zero | 773 trunk shapes in the signed-off partition (runs 30 and 62), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 62, 16 | open |
+| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.78% (sign-off, run 77); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 77, 63, 16 | partition met, top and sum open |
+| Chip-rule count | zero | 739 trunk shapes in the mended partition (run 77), 773 in the signed-off partition (runs 30 and 62), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 77, 62, 16 | open |
 | Die area | at most 28,420 um2 (partition) and 262,450 um2 (top bounding box) | 28,420 um2 and 262,450 um2 (256,878 um2 of L) | 21 | met |
 
 ## Closed and open
@@ -119,16 +129,20 @@ constraints by level and mode; the make-driven flow of both levels to GDS; the h
 of both levels with their rule report and read-back (`make handoff`, `make handoff-check`, run
 19, on the layouts of runs 15 and 16); the partition on the RTL before the staging and issue
 mends routed, repaired by its ECO stage and routed again, and signed off (`SIGNOFF PASS`, run
-63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30);
+63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30); the
+mended partition routed, repaired and routed again to no router violation, with hold, LVS,
+DRC, IR drop and the shift mode's `scan_en` paths met in sign-off (run 77);
 the top's global route with no overflow and setup within 0.1 ps after its repair on the
 current RTL and the partition's final views (run 72); the project's own
 checks and CI.
 
-Open: the partition's layout and sign-off on the mended RTL (run 75); the `scan_en` paths
-of the shift mode, which only a sign-off on routed layouts judges; the mixed throughput goal (0.792 after three attempts: the channel split, the parallel
+Open: the mended partition's setup (-5.98 ps on three clock gate enables) and the slew of
+its clock gates' test enables (0.4256 ns), which need another ECO round (run 77); the
+`scan_en` paths of the top's shift mode, which only a sign-off on the routed top judges; the
+mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
-top's detailed route (523 violations when stopped after ten passes of the current plan, run
-69), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
+top's detailed route (523 violations when stopped after ten passes of the plan before run
+78, run 69; run 78 on the mended partition stopped in its second pass), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; the
 partition's mutant check at 25 of 30, whose five survivors in the draw over all modules no
 legal input sequence catches (run 76), and
