@@ -154,12 +154,13 @@ link 2, after the legalisation that follows hold repair, with hold +4.9 ps and n
      - 0
      - 0
 
-The detailed route on ten threads was stopped once by the host's memory guard, 17 minutes
-in, while the partition's sign-off and a copy of its ECO stage ran beside it, and was started
-again. Its first pass took 37 minutes and left 33,830 violations, against 41,971 after run
-69's first pass. The route was stopped in its second pass to leave the host free for the
-integration run, so no report of places was written and the corner that the blockage covers
-is not yet judged.
+The detailed route ran on ten threads beside the partition's sign-off, under a guard that
+stops it when the host's free memory falls below 2.5 GB. The guard stopped it 17 minutes
+into its first pass, while a copy of the partition's ECO stage also ran, and again 12 minutes
+into its second pass, during the sign-off. Started again in between, its first pass took 42
+minutes with a peak of 27.6 GB and left 33,830 violations, against 41,971 after run 69's first
+pass. No report of places is written after a first pass, so the corner that the blockage
+covers is not yet judged.
 
 ::
 

@@ -82,7 +82,7 @@ runs read the partition's views from before the staging and issue mends. On the 
 mended partition's routes (run 78, in a separate build folder), with the rows over `u_chan3`'s
 first request pins kept free of cells and every failing endpoint repaired on the global
 routes (commit 922e72e), the top ends that repair at -21.1 ps with hold +4.9 ps and no
-overflow, and its router left 33,830 violations after its first pass (run 69: 41,971) before it was stopped.
+overflow, and its router left 33,830 violations after its first pass (run 69: 41,971) and was stopped in its second by the host's memory.
 The top has not been routed to the end, and its sign-off figures below are those of run 16,
 whose layout carries older RTL. Each figure names its run (`runs/index.rst`).
 
