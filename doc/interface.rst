@@ -599,11 +599,10 @@ line first. The requester must not make ``fab<p>_rsp_ready`` wait for a completi
 completion can be held behind a partner line that waits for ``rsp``. Nor may it make
 ``fab<p>_cpl_ready`` wait for read data, because a read of a pair waits, with the reads behind
 it, while a write of that pair waits for completion room. A partner line follows the last beat
-of its requested line on the partition's link with no line between them other than lines
-answered from staging, which answers only reads of a pair with a write outstanding, and it can
-wait as long as an ``rsp`` stall lasts. A read is therefore finished, and its id free, once its
-partner line has been taken, or once a later line of the same partition that is not a partner
-line and was not answered from staging has been taken. A read that must return a
+of its requested line on the partition's link with at most one line between them, a line
+answered from staging, and it can wait as long as an ``rsp`` stall lasts. A read is therefore
+finished, and its id free, once its partner line, or two later lines of the same partition
+other than partner lines, have been taken. A read that must return a
 write's data is presented only after that write's completion has been taken. After a core reset
 a requester writes each line before reading it.
 

@@ -1790,8 +1790,9 @@ At ``LANES`` = 2 the compressor takes a pair in 16 cycles, and with reads beside
 the write path no longer keeps one beat a cycle. The figures below are for one partition at
 ``LANES`` = 2, offered pairs of lines at full rate with write credits returned at once and
 reads of earlier lines at full rate, against a scheduler of 63 credits that returns reads in
-order after 10 cycles. The workload run of the bench is at ``LANES`` = 4 and does not measure
-them.
+order after 10 cycles. Each figure is the range over 32 runs that differ only in data and
+addresses, each measured over 8,000 cycles after 1,500 cycles of warm-up. The workload run of
+the bench is at ``LANES`` = 4 and does not measure them.
 
 .. list-table::
    :header-rows: 1
@@ -1801,14 +1802,14 @@ them.
      - Write path
      - Read path
    * - Writes only
-     - 1.000
+     - 0.999 to 1.000
      -
    * - Mixed, plain lines
-     - 0.91 to 0.94
-     - 0.99
+     - 0.907 to 0.942
+     - 0.986 to 0.994
    * - Mixed, compressible pairs
-     - 0.85 to 0.88
-     - 0.90
+     - 0.800 to 0.898
+     - 0.888 to 0.909
 
 These lie above the mixed figure of 0.792 at ``LANES`` = 4, so the goal is missed by no more
 than that.
