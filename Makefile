@@ -154,7 +154,7 @@ build/$(1)/route.odb: build/$(1)/route.stamp build/$(1)/groute.odb
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/route.log $$(call stage_script,$(1),route)
 
 build/$(1)/eco.stamp: build/$(1)/route.stamp FORCE
-	$$(call stamp,$$< $(FLOW_COMMON) flow/extract.tcl $$(call stage_script,$(1),eco),$(REPAIR_CORNERS))
+	$$(call stamp,$$< $(FLOW_COMMON) flow/extract.tcl flow/spef_drop_nets.py $$(call stage_script,$(1),eco),$(REPAIR_CORNERS))
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp build/$(1)/route.odb
 	LEVEL=$(1) BUILD=build/$(1) CORNERS="$(REPAIR_CORNERS)" \

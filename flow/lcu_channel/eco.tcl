@@ -23,6 +23,66 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
+# Nets near the slew limit on the extracted routes
+# ----------------------------------------------------------------------------
+# A signal net whose sinks see more than 85% of the library's 320 ps slew
+# limit on the extracted routes is split by location below, unless it is
+# near its setup limit. In run 77 one
+# scan enable buffer drove 83 clock gate SE pins over about 38 x 56 um, at
+# 389 ps on the extracted routes and 426 ps at FF in sign-off. Its estimate
+# from placement stays under the limit, so the slew repair does not see it.
+set slew_split_limit [expr {0.85 * 320.0}]
+set slew_split_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 9} {
+        continue
+    }
+    set worst 0.0
+    set clocked 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+            set clocked 1
+            break
+        }
+        set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+            error "eco: no timing pin for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        }
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $sta_pin $property])}]
+        }
+    }
+    if {$clocked || $worst <= $slew_split_limit} {
+        continue
+    }
+    # A group buffer adds about 15 ps, so a net with less setup slack than
+    # 25 ps is left to the slew repair.
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set sta_driver [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set slack [get_property $sta_driver slack_max]
+    if {$slack < 25.0} {
+        puts [format "eco: %s at %.1f ps on the extracted routes, setup slack %.1f ps, not split" [$net getName] $worst $slack]
+        continue
+    }
+    lappend slew_split_nets [$net getName]
+    puts [format "eco: %s at %.1f ps on the extracted routes, setup slack %.1f ps" [$net getName] $worst $slack]
+}
+
+# Nets that the extraction holds, so that only those are dropped from it below
+set extracted_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set extracted_nets [$net getName] 1
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Global route guides
 # ----------------------------------------------------------------------------
 # The detailed route below starts from the global route's guides, which the
@@ -83,6 +143,7 @@ proc nearest_group {point centers} {
     return 1
 }
 
+set edited_nets [dict create]
 set max_span [expr {round(24.0 * [$tech getDbUnitsPerMicron])}]
 set max_slew 60.0
 set gates_split 0
@@ -165,6 +226,12 @@ foreach gate [$block getInsts] {
     set copy_net [odb::dbNet_create $block [$net getName]_split]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net
+    foreach pin [$copy getITerms] {
+        if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+            dict set edited_nets [[$pin getNet] getName] 1
+        }
+    }
+    dict set edited_nets [$net getName] 1
     foreach pin $moved {
         $pin disconnect
         $pin connect $copy_net
@@ -179,12 +246,126 @@ foreach gate [$block getInsts] {
 puts "eco: $gates_split gate copies split"
 
 # ----------------------------------------------------------------------------
+# Nets near the slew limit, split by location
+# ----------------------------------------------------------------------------
+# The sinks of each such net, with the gate copies that joined it above, are
+# halved at the median of the longer side of their box until a group has at
+# most 16 sinks within 24 um. Each group gets a buffer at its centre, driven
+# from the net, which then drives only the buffers.
+proc sink_groups {pins points max_count max_span} {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $pins] <= $max_count && $width + $height <= $max_span} {
+        return [list [list $pins $points]]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
+    set half [expr {[llength $order] / 2}]
+    set groups {}
+    foreach part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] {
+        set part_pins [lmap i $part {lindex $pins $i}]
+        set part_points [lmap i $part {lindex $points $i}]
+        lappend groups {*}[sink_groups $part_pins $part_points $max_count $max_span]
+    }
+    return $groups
+}
+
+set split_buffers 0
+foreach name $slew_split_nets {
+    set net [$block findNet $name]
+    # Group buffers take the driver's threshold flavour
+    set flavour _ASAP7_75t_R
+    set sinks {}
+    set points {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            regexp {_ASAP7_75t_[A-Z]+$} [[[$pin getInst] getMaster] getName] flavour
+        } elseif {[$pin isInputSignal]} {
+            lappend sinks $pin
+            lappend points [inst_center [$pin getInst]]
+        }
+    }
+    set groups [sink_groups $sinks $points 16 $max_span]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    set master [[ord::get_db] findMaster BUFx4f$flavour]
+    if {$master eq "NULL"} {
+        error "eco: no master BUFx4f$flavour"
+    }
+    foreach group $groups {
+        lassign $group pins group_points
+        incr split_buffers
+        set buffer [odb::dbInst_create $block $master eco_slew_buf_$split_buffers]
+        set group_net [odb::dbNet_create $block eco_slew_net_$split_buffers]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $group_net
+        dict set edited_nets [$group_net getName] 1
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $group_net
+        }
+        set sx 0
+        set sy 0
+        foreach point $group_points {
+            incr sx [lindex $point 0]
+            incr sy [lindex $point 1]
+        }
+        set count [llength $group_points]
+        $buffer setLocation [expr {$sx / $count - [$master getWidth] / 2}] [expr {$sy / $count}]
+        $buffer setPlacementStatus PLACED
+    }
+    dict set edited_nets $name 1
+    puts [format "eco: %s split into %d groups of its %d sinks" $name [llength $groups] [llength $sinks]]
+}
+puts "eco: [llength $slew_split_nets] nets near the slew limit, $split_buffers buffers"
+
+# ----------------------------------------------------------------------------
+# Estimates of the edited nets
+# ----------------------------------------------------------------------------
+# Every net is estimated from placement, and the extraction is read again
+# without the nets that the edits above changed. So the edited nets and the
+# nets that the repairs below change are estimated from placement, and every
+# other net keeps its extracted values. In run 77 no estimate was set, so the
+# repairs timed a changed net with no wire at all (EST-0027); the stage ended
+# at +8.0 ps and the final layout at -5.98 ps. An estimate set before the
+# edits makes the repairs stop on the edits' pending nets (EST-0104), and an
+# estimate of single nets stopped on a segmentation fault.
+set list_file [open $build/eco_edited_nets.txt w]
+set listed 0
+foreach name [dict keys $edited_nets] {
+    if {[dict exists $extracted_nets $name]} {
+        puts $list_file $name
+        incr listed
+    }
+}
+close $list_file
+puts "eco: [dict size $edited_nets] edited nets, $listed of them extracted"
+exec python3 flow/spef_drop_nets.py $build/eco_before.spef $build/eco_kept.spef $build/eco_edited_nets.txt >@ stdout
+estimate_parasitics -placement
+if {[llength $corners] > 1} {
+    foreach corner $corners {
+        read_spef -corner $corner $build/eco_kept.spef
+    }
+} else {
+    read_spef $build/eco_kept.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 # Nets that an edit changes lose their extracted values and are estimated
-# from placement, so the margins stay as in the earlier stages.
+# from placement, so the margins stay as in the earlier stages. Buffer
+# removal is skipped: it joins two nets, and the incremental global route
+# then stops when one of them has no route yet (GRT-0703, on a copy of this
+# stage with the estimates above).
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 8 -max_iterations 20 -repair_tns 100 -skip_gate_cloning -max_utilization 75
+repair_timing -setup -setup_margin 8 -max_iterations 20 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 80
 
 # ----------------------------------------------------------------------------
