@@ -26,11 +26,23 @@ report_check_types -max_slew -max_capacitance -violators
 # Nets near the slew limit on the extracted routes
 # ----------------------------------------------------------------------------
 # A signal net whose sinks see more than 85% of the library's 320 ps slew
-# limit on the extracted routes is split by location below, unless it is
-# near its setup limit. In run 77 one
+# limit on the extracted routes is split by location below, unless its
+# driver has less than 100 ps of setup slack. In run 77 one
 # scan enable buffer drove 83 clock gate SE pins over about 38 x 56 um, at
 # 389 ps on the extracted routes and 426 ps at FF in sign-off. Its estimate
 # from placement stays under the limit, so the slew repair does not see it.
+proc driver_slack {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    set sta_driver [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$sta_driver eq "NULL" || $sta_driver eq ""} {
+        error "eco: no timing pin for [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    return [get_property $sta_driver slack_max]
+}
+
 set slew_split_limit [expr {0.85 * 320.0}]
 set slew_split_nets {}
 foreach net [$block getNets] {
@@ -58,16 +70,14 @@ foreach net [$block getNets] {
     if {$clocked || $worst <= $slew_split_limit} {
         continue
     }
-    # A group buffer adds about 15 ps, so a net with less setup slack than
-    # 25 ps is left to the slew repair.
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set sta_driver [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set slack [get_property $sta_driver slack_max]
-    if {$slack < 25.0} {
-        puts [format "eco: %s at %.1f ps on the extracted routes, setup slack %.1f ps, not split" [$net getName] $worst $slack]
+    # A group buffer adds delay, and on the routes it adds more than the
+    # estimates show: run 79 split a clock gate enable net with 49 ps of
+    # slack on the extracted routes, and its enables missed by 15 ps after
+    # the route, where the repair had estimated +8 ps. A net with less setup
+    # slack than 100 ps is left to the slew repair.
+    set slack [driver_slack $net]
+    if {$slack eq "" || $slack < 100.0} {
+        puts [format "eco: %s at %.1f ps on the extracted routes, setup slack %s ps, not split" [$net getName] $worst $slack]
         continue
     }
     lappend slew_split_nets [$net getName]
@@ -144,6 +154,7 @@ proc nearest_group {point centers} {
 }
 
 set edited_nets [dict create]
+set gate_input_nets [dict create]
 set max_span [expr {round(24.0 * [$tech getDbUnitsPerMicron])}]
 set max_slew 60.0
 set gates_split 0
@@ -221,6 +232,9 @@ foreach gate [$block getInsts] {
     foreach pin [$gate getITerms] {
         if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
             [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+            if {[[$pin getMTerm] getSigType] ne "CLOCK"} {
+                dict set gate_input_nets [[$pin getNet] getName] 1
+            }
         }
     }
     set copy_net [odb::dbNet_create $block [$net getName]_split]
@@ -251,7 +265,21 @@ puts "eco: $gates_split gate copies split"
 # The sinks of each such net, with the gate copies that joined it above, are
 # halved at the median of the longer side of their box until a group has at
 # most 16 sinks within 24 um. Each group gets a buffer at its centre, driven
-# from the net, which then drives only the buffers.
+# from the net, which then drives only the buffers. The enable nets that a
+# gate copy joined are split in the same way when their driver has at least
+# 100 ps of setup slack, since a copy stands among sinks far from its gate:
+# in run 79 a test enable net that no slew limit named before the split
+# reached 369 ps at a copy 98 um from its gate.
+foreach name [dict keys $gate_input_nets] {
+    if {[lsearch -exact $slew_split_nets $name] >= 0} {
+        continue
+    }
+    set slack [driver_slack [$block findNet $name]]
+    if {$slack ne "" && $slack >= 100.0} {
+        lappend slew_split_nets $name
+        puts "eco: $name joined by a gate copy, setup slack $slack ps"
+    }
+}
 proc sink_groups {pins points max_count max_span} {
     set xs [lsort -integer [lmap point $points {lindex $point 0}]]
     set ys [lsort -integer [lmap point $points {lindex $point 1}]]
@@ -320,7 +348,7 @@ foreach name $slew_split_nets {
     dict set edited_nets $name 1
     puts [format "eco: %s split into %d groups of its %d sinks" $name [llength $groups] [llength $sinks]]
 }
-puts "eco: [llength $slew_split_nets] nets near the slew limit, $split_buffers buffers"
+puts "eco: [llength $slew_split_nets] nets to split, $split_buffers buffers"
 
 # ----------------------------------------------------------------------------
 # Estimates of the edited nets
@@ -360,12 +388,13 @@ report_tns
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 # Nets that an edit changes lose their extracted values and are estimated
-# from placement, so the margins stay as in the earlier stages. Buffer
+# from placement. The setup margin is 15 ps, since run 79's enables missed
+# by 15 ps after the route where the repair had estimated +8 ps. Buffer
 # removal is skipped: it joins two nets, and the incremental global route
 # then stops when one of them has no route yet (GRT-0703, on a copy of this
 # stage with the estimates above).
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 8 -max_iterations 20 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
+repair_timing -setup -setup_margin 15 -max_iterations 20 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 80
 
 # ----------------------------------------------------------------------------
