@@ -162,6 +162,11 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 78     lcu_top      groute       -102.8    -10.61     -5.4      0         -        256,878 die  77_partition_mended_signoff.rst
 78     lcu_top      groute rep   -21.1     -0.058     +4.9      0         -        256,878 die  77_partition_mended_signoff.rst
 78     lcu_top      route p0     -         -          -         -         33,830   256,878 die  77_partition_mended_signoff.rst
+79     lcu_channel  eco          -18.5     -0.094     -21.0     -         -        28,420 die   79_partition_eco_round_two.rst
+79     lcu_channel  final        -15.1     -0.037     +1.7      -         0        28,420 die   79_partition_eco_round_two.rst
+80     lcu_channel  eco          -18.5     -0.094     -21.0     -         -        28,420 die   79_partition_eco_round_two.rst
+80     lcu_channel  final        +1.0      0          +0.9      -         0        28,420 die   79_partition_eco_round_two.rst
+80     lcu_channel  sign-off     +1.0      0          +0.9      0         0        28,420 die   79_partition_eco_round_two.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -236,3 +241,6 @@ Run 78 is the top on the views of run 77's routes before the ECO, in a separate 
 its groute row is timed at the end of the global route stage, before the repair on the
 global routes, and its route row is the router's count after its last pass before it was
 stopped.
+Runs 79 and 80 are the ECO stage of commits 8b237ef and 761814d on run 77's routes, each with
+its whole new detailed route; their eco rows are timed after the stage's edits on the
+extraction and placement estimates, before its repairs.

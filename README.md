@@ -29,22 +29,23 @@ The partition is not signed off on the current RTL. Commits 963b11a and 0f15ed3 
 faults of its staging and issue logic: reads of a staged line every few cycles kept that
 line's write from ever entering the scheduler link, and a pair write could enter the link
 while a read of its pair was in flight. The bench checks both (run 73,
-`runs/73_staging_issue_mends.rst`). The mended partition was routed to no violation, repaired
-by its ECO stage, routed again to no violation and signed off (run 77, commit b39dadd,
-`runs/77_partition_mended_signoff.rst`). Sign-off fails on two checks. Setup misses by
-5.98 ps on three clock gate enables, and the test enable pins of up to 44 clock gate copies
-reach 0.4256 ns of slew against 0.32, behind one scan enable buffer whose wire spans 83 of
-them. Hold (+3.0 ps), LVS, DRC, routing, IR drop, equivalence, crossings and gate simulation
-pass, and the shift mode, which now leaves `scan_en` free, meets setup and hold, so `scan_en`
-is timed and met at this level. Both misses need another ECO round and a whole new detailed
-route. The partition's mutant check catches 25 of 30 against 26, because the draw moved with
-the mends, and none of its five survivors can be caught by a sequence that the interface
-allows (run 76). Its last `SIGNOFF PASS lcu_channel`, with 28 checks (run 63,
-`runs/62_partition_again_port_clocks.rst`), was of the layout built at commit 1ecfd21, before
-the mends: setup +5.6 ps, hold +1.8 ps, IR drop 0.76%. The picture
-`runs/lcu_channel_routed.png` is run 77's GDS. On that layout the project's scan shift simulation
-flushes all 20 chains and the target check passes, and the chip-rule script counts 739 trunk
-shapes off M5 and M6 (773 on run 62's).
+`runs/73_staging_issue_mends.rst`). The mended partition was routed to no violation and
+signed off after its ECO stage and second route (run 77, `runs/77_partition_mended_signoff.rst`),
+which failed on setup at three clock gate enables and on the slew of 44 clock gate test
+enable pins. The ECO stage now estimates the nets that it edits from placement, keeping the
+extracted values of the rest, and splits by location the nets near the slew limit and the
+enable nets that its gate copies join (commits 8b237ef and 761814d). Its layout, routed again
+to no violation (run 80, `runs/79_partition_eco_round_two.rst`), meets setup (+0.99 ps) and
+hold (+0.90 ps) in sign-off, the shift mode with `scan_en` free included, and passes LVS, DRC,
+routing, IR drop (0.78%), equivalence, crossings and gate simulation. Two checks stay open:
+the slew at the inputs of two of the split's own group buffers, 0.3437 ns against 0.32, whose
+BUFx2 driver the split left driving buffers up to 55 um away, and the mutant check at 25 of
+30, whose five survivors no sequence that the interface allows can catch (run 76). Its last
+`SIGNOFF PASS lcu_channel`, with 28 checks (run 63, `runs/62_partition_again_port_clocks.rst`),
+was of the layout built at commit 1ecfd21, before the mends: setup +5.6 ps, hold +1.8 ps, IR
+drop 0.76%. The picture `runs/lcu_channel_routed.png` is run 80's GDS. On that layout the project's scan
+shift simulation flushes all 20 chains and the target check passes, and the chip-rule script
+counts 752 trunk shapes off M5 and M6 (739 on run 77's).
 
 The top is not signed off. Runs 44 to 55 (`runs/44_top_fabric_pins_port_regions.rst`) put
 the fabric pins within the spine's height, the port logic in regions at the spine's west end,
@@ -97,9 +98,9 @@ names the run of each. Bench, coverage and mutant figures come from
 |---|---|---|---|---|
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,748 after synthesis (run 49); 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 30 | met (ceiling) |
 | Top cells | 15,000 estimate (ceiling 30,000) | 36,485 after synthesis (commit 276bfb0) | 53 | estimate missed, ceiling to be judged by the size check |
-| Setup, partition, SS with OCV | 0 ps | -5.98 ps on three clock gate enables (sign-off of the mended RTL, run 77); +5.6 ps before the mends (run 63); the shift mode with `scan_en` free meets setup | 77, 63 | open |
-| Hold, partition | 0 ps | +3.0 ps at FF, both modes (sign-off, run 77) | 77 | met |
-| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation, routing, DRC and LVS pass in sign-off (run 77); slew 0.4256 ns at FF on up to 44 clock gate test enable pins | 77 | routing, LVS, DRC met; slew open |
+| Setup, partition, SS with OCV | 0 ps | +0.99 ps, both modes, the shift mode with `scan_en` free included (sign-off of the mended RTL, run 80, commit 761814d); run 77 missed by 5.98 ps | 80 | met |
+| Hold, partition | 0 ps | +0.90 ps, both modes (sign-off, run 80) | 80 | met |
+| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation, routing, DRC and LVS pass in sign-off (run 80); slew 0.3437 ns at SS on the inputs of two group buffers of the ECO's net split (run 77: 0.4256 ns on 44 clock gate test enable pins) | 80 | routing, LVS, DRC met; slew open |
 | Setup, top, SS with OCV | 0 ps | -21.1 ps (TNS -58 ps, hold +4.9 ps) after the repair on the global routes, on the views of the mended partition's routes (run 78, commit 922e72e); -0.1 ps on the views before the mends (run 72); sign-off on older RTL: -681 ps at the response merge (run 16) | 78, 72, 16 | open |
 | Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 523 after ten, 494 of them at one corner of `u_chan3` (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
 | Read latency | at most 10 cycles | 10 cycles for a compressed pair and a replay, 9 for a plain line (specification 3.3) | bench | met, no margin |
@@ -113,8 +114,8 @@ names the run of each. Bench, coverage and mutant figures come from
 | Flat timing, both levels | 0 ps | on the previous layouts: setup -681 ps at SS, hold -15.8 ps at FF (`make flat-timing`) | 16 | open |
 | Scan chains | one clock each, at most 1,000 flops | partition 20 of 916 or 917 flops (run 21), the signed-off partition's 20 chains flushed in 980 shift cycles (run 30), all 141 chains of the routed top on the previous RTL flushed (run 16) | 21, 30, 16 | met |
 | Control outputs after reset | no unknown value | 28 outputs known from the second reset edge (`make four-state`) | CI | met |
-| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.78% (sign-off, run 77); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 77, 63, 16 | partition met, top and sum open |
-| Chip-rule count | zero | 739 trunk shapes in the mended partition (run 77), 773 in the signed-off partition (runs 30 and 62), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 77, 62, 16 | open |
+| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.78% (sign-off, run 80); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 80, 16 | partition met, top and sum open |
+| Chip-rule count | zero | 752 trunk shapes in the mended partition (run 80), 773 in the signed-off partition (runs 30 and 62), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 80, 62, 16 | open |
 | Die area | at most 28,420 um2 (partition) and 262,450 um2 (top bounding box) | 28,420 um2 and 262,450 um2 (256,878 um2 of L) | 21 | met |
 
 ## Closed and open
@@ -130,14 +131,14 @@ of both levels with their rule report and read-back (`make handoff`, `make hando
 19, on the layouts of runs 15 and 16); the partition on the RTL before the staging and issue
 mends routed, repaired by its ECO stage and routed again, and signed off (`SIGNOFF PASS`, run
 63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30); the
-mended partition routed, repaired and routed again to no router violation, with hold, LVS,
-DRC, IR drop and the shift mode's `scan_en` paths met in sign-off (run 77);
+mended partition routed, repaired and routed again to no router violation, with setup, hold,
+LVS, DRC, IR drop and the shift mode's `scan_en` paths met in sign-off (run 80);
 the top's global route with no overflow and setup within 0.1 ps after its repair on the
 current RTL and the partition's final views (run 72); the project's own
 checks and CI.
 
-Open: the mended partition's setup (-5.98 ps on three clock gate enables) and the slew of
-its clock gates' test enables (0.4256 ns), which need another ECO round (run 77); the
+Open: the slew at the inputs of two group buffers of the mended partition's ECO (0.3437 ns
+against 0.32), which needs another ECO round with the split's driver sized (run 80); the
 `scan_en` paths of the top's shift mode, which only a sign-off on the routed top judges; the
 mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
