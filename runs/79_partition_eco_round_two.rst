@@ -141,7 +141,17 @@ LVS, DRC, routing, equivalence, crossings, gate simulation, power, grid and IR d
 VSS, 0.73% on VDD) pass. The mutant check stays open on its row (25 of 30, run 76).
 
 After the run, the row ``lcu_channel:slack`` was removed from ``signoff/pending`` and the row
-``lcu_channel:electrical`` now names the two group buffer inputs.
+``lcu_channel:electrical`` now names the two group buffer inputs. A run of the slack and
+electrical checks alone on the same layout with the new rows (``--only slack,electrical``, its
+own output folder, 11 minutes) gave:
+
+::
+
+    OPEN  electrical   11 of 13 items passed, 629 s
+    PASS  slack        42 of 42 items passed, 631 s
+
+So the whole sign-off of run 80 stands at 26 checks passed, with electrical and mutants open
+on their rows, and the verdict is still not ``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
