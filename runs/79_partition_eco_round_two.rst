@@ -20,8 +20,8 @@ gave both causes:
   models``). They ended at +8.0 ps, and the routed result at -5.98 ps.
 - One scan enable buffer (BUFx16f) drove 83 clock gate SE pins over about 38 x 56 um, at
   389.6 ps on the extracted routes before any edit. The gate split joined more copies to such
-  nets, and their estimates from placement stayed under the limit, so the slew repair did
-  not see them.
+  nets, and the slew repair, which timed the edited nets with no wire (above), did not see
+  them.
 
 The changes
 ===========
@@ -51,8 +51,9 @@ Commit 761814d, after run 79:
 Run 79
 ======
 
-The stage found 17 nets over 272 ps on the extracted routes. 13 of them drive only SE pins of
-clock gates and scan flops (unconstrained for setup in this stage). The others drive data
+The stage found 17 nets over 272 ps on the extracted routes. 13 of them are test enable nets, which
+drive the SE pins of clock gates and scan flops and one buffer of that tree (unconstrained
+for setup in this stage). The others drive data
 pins: ``_020709_`` (an OR2 to eleven clock gate enables, 49 ps of slack), ``net18385``
 (31 ps), ``_053457_`` (204 ps) and ``net19842`` (266 ps). All 17 were split, with 155
 buffers. The repairs then estimated -18.5 ps of setup, which they took to +8.0 ps with 24
@@ -86,7 +87,7 @@ which they took to +15.8 ps with 75 resized cells and two buffers, and added 143
 buffers; 623 cells were new or changed.
 
 The detailed route reached no violation after six passes in 75 minutes, with a peak of
-34.1 GB. The final stage's extraction gave:
+34.1 GB.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +99,8 @@ The detailed route reached no violation after six passes in 75 minutes, with a p
      - 34,937, 5,631, 4,478, 201, 3, 1, 1, 0
    * - eco_route, run 80
      - 34,832, 5,744, 4,365, 164, 11, 0
+
+The final stage's extraction gave:
 
 ::
 
@@ -127,8 +130,8 @@ minutes, with the pending rows of run 77 still in place:
 
 The slack check met every timing item. It failed on one item alone, the pending row of run
 77's setup miss, under which nothing failed any more (``nothing fails under the pending row
-lcu_channel:slack: remove the row``). Setup is +0.992 ps and hold +0.896 ps, the shift mode
-with ``scan_en`` free included. The electrical check found the two group buffer inputs of
+lcu_channel:slack: remove the row``). Setup is +0.992 ps at SS and hold +0.896 ps at FF, in both
+modes; in the shift mode, with ``scan_en`` free, its setup slack is +4.11 ns at SS. The electrical check found the two group buffer inputs of
 the flow's report over the limit, in both modes at SS, and stayed open under the row of run
 77:
 
@@ -168,7 +171,7 @@ on their rows, and the verdict is still not ``SIGNOFF PASS``.
    * - Hold
      - +1.8 ps
      - +3.0 ps at FF
-     - +0.90 ps
+     - +0.90 ps at FF
    * - Worst slew (limit 0.32 ns)
      - 0.3189 ns (run 30)
      - 0.4256 ns at FF, 44 SE pins

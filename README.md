@@ -36,7 +36,7 @@ enable pins. The ECO stage now estimates the nets that it edits from placement, 
 extracted values of the rest, and splits by location the nets near the slew limit and the
 enable nets that its gate copies join (commits 8b237ef and 761814d). Its layout, routed again
 to no violation (run 80, `runs/79_partition_eco_round_two.rst`), meets setup (+0.99 ps) and
-hold (+0.90 ps) in sign-off, the shift mode with `scan_en` free included, and passes LVS, DRC,
+hold (+0.90 ps at FF) in sign-off, the shift mode with `scan_en` free included, and passes LVS, DRC,
 routing, IR drop (0.78%), equivalence, crossings and gate simulation. Two checks stay open:
 the slew at the inputs of two of the split's own group buffers, 0.3437 ns against 0.32, whose
 BUFx2 driver the split left driving buffers up to 55 um away, and the mutant check at 25 of
@@ -99,7 +99,7 @@ names the run of each. Bench, coverage and mutant figures come from
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,748 after synthesis (run 49); 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 30 | met (ceiling) |
 | Top cells | 15,000 estimate (ceiling 30,000) | 36,485 after synthesis (commit 276bfb0) | 53 | estimate missed, ceiling to be judged by the size check |
 | Setup, partition, SS with OCV | 0 ps | +0.99 ps, both modes, the shift mode with `scan_en` free included (sign-off of the mended RTL, run 80, commit 761814d); run 77 missed by 5.98 ps | 80 | met |
-| Hold, partition | 0 ps | +0.90 ps, both modes (sign-off, run 80) | 80 | met |
+| Hold, partition | 0 ps | +0.90 ps at FF, both modes (sign-off, run 80) | 80 | met |
 | Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation, routing, DRC and LVS pass in sign-off (run 80); slew 0.3437 ns at SS on the inputs of two group buffers of the ECO's net split (run 77: 0.4256 ns on 44 clock gate test enable pins) | 80 | routing, LVS, DRC met; slew open |
 | Setup, top, SS with OCV | 0 ps | -21.1 ps (TNS -58 ps, hold +4.9 ps) after the repair on the global routes, on the views of the mended partition's routes (run 78, commit 922e72e); -0.1 ps on the views before the mends (run 72); sign-off on older RTL: -681 ps at the response merge (run 16) | 78, 72, 16 | open |
 | Top routing, LVS, DRC | clean | global route with no overflow (runs 67 to 70); the detailed route of the current plan with the port buffers in columns left 9,440 violations after two passes and 523 after ten, 494 of them at one corner of `u_chan3` (run 69, commit 8df661a, stopped); on the old plan 2,790 after ten (run 53); two router passes on older RTL left 213,324 violations (run 16) | 69, 53, 16 | open |
