@@ -300,6 +300,77 @@ proc sink_groups {pins points max_count max_span} {
     return $groups
 }
 
+# After a split the driver drives only the group buffers, which can stand
+# far apart: in run 80 a BUFx2 was left driving three group buffers up to
+# 55 um away, whose inputs saw 344 ps at SS in sign-off against 320. When
+# the driver and its group buffers span more than 24 um, a buffer driver is
+# moved to BUFx6f of its flavour, and any other driver gets a BUFx6f beside
+# it that drives the group buffers. Both are legalized below as new or
+# changed cells.
+set sized_drivers 0
+set root_buffers 0
+proc size_split_driver {net} {
+    global block max_span edited_nets sized_drivers root_buffers
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return
+    }
+    set driver_inst [$driver getInst]
+    set points [list [inst_center $driver_inst]]
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend points [inst_center [$pin getInst]]
+        }
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$span <= $max_span} {
+        return
+    }
+    set master [[$driver_inst getMaster] getName]
+    set um [expr {double($span) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    if {[regexp {^BUFx(\d+)f?(_ASAP7_75t_[A-Z]+)$} $master -> drive flavour]} {
+        if {$drive >= 6} {
+            return
+        }
+        set stronger [[ord::get_db] findMaster BUFx6f$flavour]
+        if {$stronger eq "NULL"} {
+            error "eco: no master BUFx6f$flavour"
+        }
+        $driver_inst swapMaster $stronger
+        incr sized_drivers
+        puts [format "eco: %s driver %s from %s to %s (span %.1f um)" [$net getName] [$driver_inst getName] $master [$stronger getName] $um]
+        return
+    }
+    set flavour _ASAP7_75t_R
+    regexp {_ASAP7_75t_[A-Z]+$} $master flavour
+    set root [[ord::get_db] findMaster BUFx6f$flavour]
+    if {$root eq "NULL"} {
+        error "eco: no master BUFx6f$flavour"
+    }
+    incr root_buffers
+    set buffer [odb::dbInst_create $block $root eco_root_buf_$root_buffers]
+    set root_net [odb::dbNet_create $block eco_root_net_$root_buffers]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend loads $pin
+        }
+    }
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $root_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $root_net
+    dict set edited_nets [$root_net getName] 1
+    lassign [inst_center $driver_inst] cx cy
+    $buffer setLocation [expr {$cx - [$root getWidth] / 2}] $cy
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s root buffer %s beside %s (span %.1f um)" [$net getName] [$buffer getName] [$driver_inst getName] $um]
+}
+
 set split_buffers 0
 foreach name $slew_split_nets {
     set net [$block findNet $name]
@@ -347,8 +418,9 @@ foreach name $slew_split_nets {
     }
     dict set edited_nets $name 1
     puts [format "eco: %s split into %d groups of its %d sinks" $name [llength $groups] [llength $sinks]]
+    size_split_driver $net
 }
-puts "eco: [llength $slew_split_nets] nets to split, $split_buffers buffers"
+puts "eco: [llength $slew_split_nets] nets to split, $split_buffers buffers, $sized_drivers drivers sized, $root_buffers root buffers"
 
 # ----------------------------------------------------------------------------
 # Estimates of the edited nets
