@@ -167,6 +167,13 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 80     lcu_channel  eco          -18.5     -0.094     -21.0     -         -        28,420 die   79_partition_eco_round_two.rst
 80     lcu_channel  final        +1.0      0          +0.9      -         0        28,420 die   79_partition_eco_round_two.rst
 80     lcu_channel  sign-off     +1.0      0          +0.9      0         0        28,420 die   79_partition_eco_round_two.rst
+81     lcu_channel  eco          -18.5     -0.094     -21.0     -         -        28,420 die   81_partition_split_driver_top_route.rst
+81     lcu_channel  final        +2.1      0          +2.3      -         0        28,420 die   81_partition_split_driver_top_route.rst
+81     lcu_channel  sign-off     +2.1      0          +2.3      0         0        28,420 die   81_partition_split_driver_top_route.rst
+82     lcu_top      repair       +5.9      0.00       +6.6      -         -        256,878 die  81_partition_split_driver_top_route.rst
+82     lcu_top      groute       -102.6    -17.98     +1.7      0         -        256,878 die  81_partition_split_driver_top_route.rst
+82     lcu_top      groute rep   +7.0      0.00       +5.0      0         -        256,878 die  81_partition_split_driver_top_route.rst
+82     lcu_top      route p3     -         -          -         -         1,059    256,878 die  81_partition_split_driver_top_route.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -244,3 +251,8 @@ stopped.
 Runs 79 and 80 are the ECO stage of commits 8b237ef and 761814d on run 77's routes, each with
 its whole new detailed route; their eco rows are timed after the stage's edits on the
 extraction and placement estimates, before its repairs.
+Run 81 is the ECO stage of commit 2523362 on run 77's routes, with its whole new detailed
+route; its eco row is timed after the stage's edits, before its repairs. Run 82 is the top
+from its floorplan on run 80's final partition views, in a separate build folder; its groute
+row is timed before the repair on the global routes, and its route row is the router's count
+after its fourth pass (p3), when it was stopped.
