@@ -25,9 +25,8 @@ set_false_path -setup -from [get_ports scan_en]
 # the routed stage extracted from this same database: extraction here, before
 # the database and DEF are written, would drop the router's patches from
 # them. The search limit is 310 ps, 10 ps under the library's 320 ps, since
-# the flow's extraction and sign-off's differ by a few ps (run 26's ECO route
-# left four clock gate SE pins at 320.3 to 320.9 ps at FF in sign-off). The
-# top's route stage writes no parasitics, so the top has no swap yet.
+# the flow's extraction and sign-off's differ by a few ps. The top's route
+# stage writes no parasitics, so the top has no swap yet.
 if {$level eq "lcu_channel"} {
     set spef $build/$routed.spef
     if {![file exists $spef]} {
@@ -68,13 +67,14 @@ if {$level eq "lcu_channel"} {
     }
     puts "final: $misses pins over 310 ps, [dict size $drivers] drivers, $swapped moved to the fastest flavour"
 
-    # Setup misses after the route are mended the same way: the cells of each
-    # path under 5 ps of setup slack, between its launch and its capture,
-    # move to the fastest flavour, again until no such path has a cell left
-    # to move. The ECO stage's estimate of +15.8 ps on the clock gate enables
-    # ended at -3.87 ps after its route (run 83), and the flavour keeps every
-    # wire of the route.
+    # Setup misses after the route are mended the same way, since the ECO
+    # stage judges its edits from estimates: the cells of each path under 5 ps
+    # of setup slack, between its launch and its capture, move to the fastest
+    # flavour, again until no such path has a cell left to move. A cell with
+    # less than 10 ps of hold slack through its output stays, because the
+    # faster flavour also shortens the hold paths through it.
     set setup_swaps 0
+    set hold_kept 0
     for {set round 0} {$round < 10} {incr round} {
         set moved 0
         foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 5] {
@@ -82,6 +82,12 @@ if {$level eq "lcu_channel"} {
             foreach point [lrange [get_property $path points] 1 end-1] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set hold_slack [get_property $pin slack_min]
+                if {$hold_slack < 10.0} {
+                    incr hold_kept
+                    puts [format "final: %s kept, hold slack %.2f ps" [get_full_name $pin] $hold_slack]
                     continue
                 }
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -98,7 +104,7 @@ if {$level eq "lcu_channel"} {
             break
         }
     }
-    puts "final: $setup_swaps cells on paths under 5 ps of setup slack moved to the fastest flavour"
+    puts "final: $setup_swaps cells on paths under 5 ps of setup slack moved to the fastest flavour, $hold_kept kept for hold"
     report_worst_slack -max
     report_worst_slack -min
 }

@@ -25,12 +25,13 @@ report_check_types -max_slew -max_capacitance -violators
 # ----------------------------------------------------------------------------
 # Nets near the slew limit on the extracted routes
 # ----------------------------------------------------------------------------
-# A signal net whose sinks see more than 85% of the library's 320 ps slew
-# limit on the extracted routes is split by location below, unless its
-# driver has less than 100 ps of setup slack. In run 77 one
-# scan enable buffer drove 83 clock gate SE pins over about 38 x 56 um, at
-# 389 ps on the extracted routes and 426 ps at FF in sign-off. Its estimate
-# from placement stays under the limit, so the slew repair does not see it.
+# The slew repair below judges nets from placement estimates, which miss the
+# detours of the route, so every signal net whose sinks see more than 85% of
+# the library's 320 ps limit on the extracted routes is mended in this stage,
+# whatever its setup slack. A net of nine sinks or more whose driver has
+# 100 ps of setup slack is split by location. A group buffer adds delay, and
+# on the routes more than the estimates show, so every other such net gets a
+# stronger driver instead, and repeaters where that is not enough.
 proc driver_slack {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -43,21 +44,15 @@ proc driver_slack {net} {
     return [get_property $sta_driver slack_max]
 }
 
-set slew_split_limit [expr {0.85 * 320.0}]
-set slew_split_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 9} {
-        continue
-    }
+# Worst slew at a net's signal sinks, or -1 for a net that reaches a clock pin
+proc sink_slew {net} {
     set worst 0.0
-    set clocked 0
     foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} {
             continue
         }
         if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
-            set clocked 1
-            break
+            return -1
         }
         set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
         if {$sta_pin eq "NULL" || $sta_pin eq ""} {
@@ -67,21 +62,40 @@ foreach net [$block getNets] {
             set worst [expr {max($worst, [get_property $sta_pin $property])}]
         }
     }
-    if {$clocked || $worst <= $slew_split_limit} {
+    return $worst
+}
+
+set slew_split_limit [expr {0.85 * 320.0}]
+set slew_split_nets {}
+set slew_drive_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
         continue
     }
-    # A group buffer adds delay, and on the routes it adds more than the
-    # estimates show: run 79 split a clock gate enable net with 49 ps of
-    # slack on the extracted routes, and its enables missed by 15 ps after
-    # the route, where the repair had estimated +8 ps. A net with less setup
-    # slack than 100 ps is left to the slew repair.
+    set worst [sink_slew $net]
+    if {$worst <= $slew_split_limit} {
+        continue
+    }
+    set sinks 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            incr sinks
+        }
+    }
     set slack [driver_slack $net]
-    if {$slack eq "" || $slack < 100.0} {
-        puts [format "eco: %s at %.1f ps on the extracted routes, setup slack %s ps, not split" [$net getName] $worst $slack]
-        continue
+    if {$slack eq ""} {
+        lappend slew_drive_nets [$net getName]
+        puts [format "eco: %s at %.1f ps on the extracted routes, %d sinks, driven by a port, buffer" \
+            [$net getName] $worst $sinks]
+    } elseif {$sinks >= 9 && $slack >= 100.0} {
+        lappend slew_split_nets [$net getName]
+        puts [format "eco: %s at %.1f ps on the extracted routes, %d sinks, setup slack %.1f ps, split" \
+            [$net getName] $worst $sinks $slack]
+    } else {
+        lappend slew_drive_nets [$net getName]
+        puts [format "eco: %s at %.1f ps on the extracted routes, %d sinks, setup slack %.1f ps, stronger driver" \
+            [$net getName] $worst $sinks $slack]
     }
-    lappend slew_split_nets [$net getName]
-    puts [format "eco: %s at %.1f ps on the extracted routes, setup slack %.1f ps" [$net getName] $worst $slack]
 }
 
 # Nets that the extraction holds, so that only those are dropped from it below
@@ -96,7 +110,7 @@ foreach net [$block getNets] {
 # Global route guides
 # ----------------------------------------------------------------------------
 # The detailed route below starts from the global route's guides, which the
-# routed database keeps for every net (run 26: 100,692 of 100,692).
+# routed database must hold for every net.
 set unguided 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
@@ -267,9 +281,8 @@ puts "eco: $gates_split gate copies split"
 # most 16 sinks within 24 um. Each group gets a buffer at its centre, driven
 # from the net, which then drives only the buffers. The enable nets that a
 # gate copy joined are split in the same way when their driver has at least
-# 100 ps of setup slack, since a copy stands among sinks far from its gate:
-# in run 79 a test enable net that no slew limit named before the split
-# reached 369 ps at a copy 98 um from its gate.
+# 100 ps of setup slack, since a copy stands among sinks far from its gate
+# and its enable pins are not yet on the extracted routes.
 foreach name [dict keys $gate_input_nets] {
     if {[lsearch -exact $slew_split_nets $name] >= 0} {
         continue
@@ -301,8 +314,7 @@ proc sink_groups {pins points max_count max_span} {
 }
 
 # After a split the driver drives only the group buffers, which can stand
-# far apart: in run 80 a BUFx2 was left driving three group buffers up to
-# 55 um away, whose inputs saw 344 ps at SS in sign-off against 320. When
+# far apart, so a weak driver would see more wire than before. When
 # the driver and its group buffers span more than 24 um, a buffer driver is
 # moved to BUFx6f of its flavour, and any other driver gets a BUFx6f beside
 # it that drives the group buffers. Both are legalized below as new or
@@ -372,9 +384,9 @@ proc size_split_driver {net} {
     return $root_net
 }
 
-# A stronger driver is not enough where the group buffers stand far from it:
-# in run 81 net20408's BUFx6f drove three group buffers up to 55 um away over
-# 31.8 fF of wire, with 106 ps of wire delay and 324.6 ps of slew at SS. Group
+# A stronger driver is not enough where the group buffers stand far from it,
+# since the wire's own resistance then sets the slew (a BUFx6f driving three
+# group buffers 55 um away over 32 fF reaches the limit at SS). Group
 # buffers more than 20 um from the driver of their net are therefore grouped
 # again by location, and each such group gets a repeater 20 um from the
 # driver towards the group's centre (or at the centre, where that is nearer),
@@ -489,16 +501,157 @@ foreach name $slew_split_nets {
 puts "eco: [llength $slew_split_nets] nets to split, $split_buffers buffers, $sized_drivers drivers sized, $root_buffers root buffers, $repeaters repeaters"
 
 # ----------------------------------------------------------------------------
+# Stronger drivers
+# ----------------------------------------------------------------------------
+# Drive of a master (xp33 is 0.33, x1p5 is 1.5), or 0 for a name without one
+proc drive_of {master} {
+    if {![regexp {x(p?[0-9]+(?:p[0-9]+)?)f?_ASAP7_75t_[A-Z]+$} $master -> drive]} {
+        return 0
+    }
+    if {[string index $drive 0] eq "p"} {
+        set drive 0$drive
+    }
+    return [string map {p .} $drive]
+}
+
+proc is_register {master} {
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The master of the same function, pins and flavour with the smallest drive
+# of at least x4, else the strongest above the present one, leaving out the
+# flow's dont-use cells
+proc is_dont_use {name} {
+    global dont_use
+    foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stronger_master {master} {
+    if {![regexp {^(.*)x(p?[0-9]+(?:p[0-9]+)?)f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> stem - flavour]} {
+        return "NULL"
+    }
+    set drive [drive_of [$master getName]]
+    set pins [lsort [lmap term [$master getMTerms] {$term getName}]]
+    set best "NULL"
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp {^(.*)x(p?[0-9]+(?:p[0-9]+)?)f?(_ASAP7_75t_[A-Z]+)$} [$candidate getName] -> candidate_stem - candidate_flavour] ||
+                $candidate_stem ne $stem || $candidate_flavour ne $flavour} {
+                continue
+            }
+            set candidate_drive [drive_of [$candidate getName]]
+            if {$candidate_drive <= $drive || [is_dont_use [$candidate getName]] || [lsort [lmap term [$candidate getMTerms] {$term getName}]] ne $pins} {
+                continue
+            }
+            if {$best eq "NULL"} {
+                set best $candidate
+                continue
+            }
+            set best_drive [drive_of [$best getName]]
+            if {($best_drive < 4.0 && $candidate_drive > $best_drive) ||
+                ($candidate_drive >= 4.0 && $candidate_drive < $best_drive)} {
+                set best $candidate
+            }
+        }
+    }
+    return $best
+}
+
+# A gate moves to a stronger master. A register, a cell with no stronger
+# master and a port get a BUFx4f beside them that takes over their loads, since
+# a larger register would also load the clock tree. The procedure returns the
+# net that drives the loads.
+set strengthened 0
+set driver_buffers 0
+proc strengthen_driver {net} {
+    global block edited_nets strengthened driver_buffers
+    set driver [$net getFirstOutput]
+    set flavour _ASAP7_75t_R
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        regexp {_ASAP7_75t_[A-Z]+$} [$master getName] flavour
+        set stronger [stronger_master $master]
+        if {$stronger ne "NULL" && ![is_register $master]} {
+            if {![$inst swapMaster $stronger]} {
+                error "eco: [$inst getName] not moved to [$stronger getName]"
+            }
+            incr strengthened
+            puts "eco: [$net getName] driver [$inst getName] from [$master getName] to [$stronger getName]"
+            return $net
+        }
+        set location [inst_center $inst]
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set buffer_master [[ord::get_db] findMaster BUFx4f$flavour]
+    if {$buffer_master eq "NULL"} {
+        error "eco: no master BUFx4f$flavour"
+    }
+    incr driver_buffers
+    set buffer [odb::dbInst_create $block $buffer_master eco_drive_buf_$driver_buffers]
+    set drive_net [odb::dbNet_create $block eco_drive_net_$driver_buffers]
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend loads $pin
+        }
+    }
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $drive_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $drive_net
+    dict set edited_nets [$net getName] 1
+    dict set edited_nets [$drive_net getName] 1
+    $buffer setLocation [expr {[lindex $location 0] - [$buffer_master getWidth] / 2}] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$net getName] buffer [$buffer getName] takes over [llength $loads] loads"
+    return $drive_net
+}
+
+# A net still over 85% with its stronger driver, on its extracted wires, and a
+# new buffer's net, which has no wire yet, get repeaters towards their far
+# loads.
+foreach name $slew_drive_nets {
+    set net [$block findNet $name]
+    set driving_net [strengthen_driver $net]
+    if {$driving_net eq $net && [sink_slew $net] <= $slew_split_limit} {
+        continue
+    }
+    set driver_inst [[$driving_net getFirstOutput] getInst]
+    set flavour _ASAP7_75t_R
+    regexp {_ASAP7_75t_[A-Z]+$} [[$driver_inst getMaster] getName] flavour
+    set before_repeaters $repeaters
+    repeat_far_loads $driving_net [inst_center $driver_inst] [[ord::get_db] findMaster BUFx4f$flavour]
+    if {$repeaters > $before_repeaters} {
+        dict set edited_nets [$driving_net getName] 1
+    }
+}
+puts "eco: [llength $slew_drive_nets] nets for a stronger driver, $strengthened drivers moved, $driver_buffers driver buffers, $repeaters repeaters in all"
+
+# ----------------------------------------------------------------------------
 # Estimates of the edited nets
 # ----------------------------------------------------------------------------
 # Every net is estimated from placement, and the extraction is read again
 # without the nets that the edits above changed. So the edited nets and the
 # nets that the repairs below change are estimated from placement, and every
-# other net keeps its extracted values. In run 77 no estimate was set, so the
-# repairs timed a changed net with no wire at all (EST-0027); the stage ended
-# at +8.0 ps and the final layout at -5.98 ps. An estimate set before the
+# other net keeps its extracted values. Without an estimate the repairs time
+# a changed net with no wire at all (EST-0027). An estimate set before the
 # edits makes the repairs stop on the edits' pending nets (EST-0104), and an
-# estimate of single nets stopped on a segmentation fault.
+# estimate of single nets stops on a segmentation fault.
 set list_file [open $build/eco_edited_nets.txt w]
 set listed 0
 foreach name [dict keys $edited_nets] {
@@ -526,13 +679,70 @@ report_tns
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
 # Nets that an edit changes lose their extracted values and are estimated
-# from placement. The setup margin is 15 ps, since run 79's enables missed
-# by 15 ps after the route where the repair had estimated +8 ps. Buffer
-# removal is skipped: it joins two nets, and the incremental global route
-# then stops when one of them has no route yet (GRT-0703, on a copy of this
-# stage with the estimates above).
+# from placement. The setup margin of 15 ps covers what the route adds to an
+# edited net beyond its estimate, which reaches 15 ps on the clock gate
+# enables. Buffer removal is skipped: it joins two nets, and the incremental
+# global route then stops when one of them has no route yet (GRT-0703).
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 15 -max_iterations 20 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -max_utilization 75
+
+# ----------------------------------------------------------------------------
+# Weak drivers of far loads on the changed nets
+# ----------------------------------------------------------------------------
+# The nets that the edits and repairs changed are judged from estimates, which
+# the route can exceed by a third on a long net. A gate on such a net whose
+# farthest load stands more than 30 um per unit of drive away (30 um for an
+# x1, 10 um for an xp33) moves to a stronger master.
+set um [$tech getDbUnitsPerMicron]
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set weak_drivers 0
+dict for {name net} $changed_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [sink_slew $net] < 0} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set drive [drive_of [$master getName]]
+    if {$drive == 0 || $drive >= 4.0 || [is_register $master]} {
+        continue
+    }
+    set origin [inst_center $inst]
+    set far 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            set far [expr {max($far, [distance $origin [inst_center [$pin getInst]]])}]
+        }
+    }
+    if {$far <= 30.0 * $drive * $um} {
+        continue
+    }
+    set stronger [stronger_master $master]
+    if {$stronger eq "NULL"} {
+        continue
+    }
+    if {![$inst swapMaster $stronger]} {
+        error "eco: [$inst getName] not moved to [$stronger getName]"
+    }
+    incr weak_drivers
+    puts [format "eco: %s driver %s from %s to %s (load %.1f um away)" $name [$inst getName] [$master getName] \
+        [$stronger getName] [expr {double($far) / $um}]]
+}
+puts "eco: [dict size $changed_nets] changed nets, $weak_drivers weak drivers moved to a stronger master"
+report_worst_slack -max
+
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_utilization 80
 
 # ----------------------------------------------------------------------------
@@ -578,12 +788,11 @@ puts "eco: [llength $changed] cells new or changed, [dict size $touched] nets to
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
 # The detailed router does not route only the nets whose wires are removed: it
-# assigns tracks for every net from its guides and, with the wires of the
-# untouched nets kept, its first pass left 17,872 nets with pins not reached
-# and 4,433 routed nets broken, then stopped with a segmentation fault (runs
-# 25 and 26, the second with the guides of the global route stage restored). Every signal
-# wire is therefore removed, and the ECO's route is a whole detailed route on
-# the guides, which keep the global route of the unchanged nets.
+# assigns tracks for every net from its guides, and with the wires of the
+# untouched nets kept it leaves thousands of pins unreached and routed nets
+# broken, then stops with a segmentation fault. Every signal wire is
+# therefore removed, and the ECO's route is a whole detailed route on the
+# guides, which keep the global route of the unchanged nets.
 set removed 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
