@@ -286,6 +286,7 @@ package lcu_tb_pkg;
     int           read_cmds [logic [39:6]];
     logic [4:0]   last_read_tag [logic [39:6]];
     longint       last_read_edge [logic [39:6]];
+    longint       last_return_edge [logic [39:6]];
     int           returned_lines [logic [39:6]];
 
     // Link state
@@ -379,6 +380,16 @@ package lcu_tb_pkg;
 
     function automatic longint write_edge(logic [39:6] addr);
       if (last_write_edge.exists(addr)) return last_write_edge[addr];
+      return -1;
+    endfunction
+
+    function automatic longint read_edge(logic [39:6] addr);
+      if (last_read_edge.exists(addr)) return last_read_edge[addr];
+      return -1;
+    endfunction
+
+    function automatic longint return_edge(logic [39:6] addr);
+      if (last_return_edge.exists(addr)) return last_return_edge[addr];
       return -1;
     endfunction
 
@@ -582,6 +593,7 @@ package lcu_tb_pkg;
           last_beat_edge = cycle + 1;
           last_beat_tag  = sending.tag;
           last_beat_addr = sending.addr;
+          last_return_edge[sending.addr] = cycle + 1;
           returned_lines[sending.addr] = returns_of(sending.addr) + 1;
           tag_busy[sending.tag] = 1'b0;
           tags_in_flight--;

@@ -1086,6 +1086,64 @@ module lcu_top_tb;
     end
     for (int r = 0; r < 5; r++) $display("  read latency %-10s %0d cycles", names[r], worst_path[r]);
     $display("FIGURE read_latency_cycles %0d", worst);
+
+    lone_write_latency();
+  endtask
+
+  // ==========================================================================
+  // Lone write latency beside a pair
+  // ==========================================================================
+  // Lone line after its merge read, beside a pair that differs from it only in address bit 18.
+  // The neighbour shares the collision set and streams into the compressor queue in the cycle
+  // in which the tracker answers for the lone line's READY unit. The port presents the requests
+  // of its partitions one a cycle, and partition k's second neighbour line is released
+  // 2 * (k % 3) cycles later, so the three partitions of a port meet the answer at different
+  // offsets. Each round starts on a multiple of four cycles, so all rounds see the tracker's
+  // turn in the same phase, and each round puts the neighbour in the next queue entry.
+  //
+  // Latency from the edge that registers the merge read's last beat (cycle 0) to the lone
+  // line's write command at the sch pins: 3 unit appended to READY, 5 head copy fresh, 6 copy
+  // stable, tracker answer and pick, 7 to 9 the issue stages, 10 command at the pins. The
+  // tracker answers for the READY head every other cycle, so the pick can fall a cycle later.
+  localparam int LONE_LATENCY_MIN  = 10;
+  localparam int LONE_LATENCY_MAX  = 11;
+  localparam int NEIGHBOUR_RELEASE = 62;
+
+  task automatic lone_write_latency();
+    logic [39:7]   lone [6];
+    logic [39:7]   other [6];
+    logic [1023:0] data [6];
+    longint        base;
+    longint        latency;
+    longint        worst;
+
+    set_window(40);
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      while (cycle % 4 != 0) clocks(1);
+      base = cycle;
+      for (int k = 0; k < 6; k++) begin
+        lone[k]  = pair_of(44, 2048 + 8 * round + k);
+        other[k] = pair_of(44, 8 * round + k);
+        data[k]  = make_compressible();
+        void'(push_write(k, {lone[k], 1'b0}, rnd_line()));
+      end
+      for (int k = 0; k < 6; k++)
+        void'(push_write(k, {other[k], 1'b0}, data[k][511:0], ERROR_NO, base + 30));
+      for (int k = 0; k < 6; k++)
+        void'(push_write(k, {other[k], 1'b1}, data[k][1023:512], ERROR_NO,
+                         base + NEIGHBOUR_RELEASE + 2 * (k % 3)));
+      wait_idle(1000, "lone write beside a pair");
+
+      for (int k = 0; k < 6; k++) begin
+        latency = links[k].write_edge({lone[k], 1'b0}) - links[k].return_edge({lone[k], 1'b0});
+        if (latency < LONE_LATENCY_MIN || latency > LONE_LATENCY_MAX)
+          fail($sformatf("lone write %h on partition %0d: write command %0d cycles after its merge read returned, expected %0d or %0d (neighbour pair %h in the compressor queue)",
+                         {lone[k], 7'b0}, k, latency, LONE_LATENCY_MIN, LONE_LATENCY_MAX, {other[k], 7'b0}));
+        if (latency > worst) worst = latency;
+      end
+    end
+    $display("  lone write latency after its merge read, beside a pair: %0d cycles at most", worst);
   endtask
 
   // ==========================================================================
