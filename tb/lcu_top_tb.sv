@@ -1977,6 +1977,57 @@ module lcu_top_tb;
     test_partner_before_completion();
     test_write_held_by_reads();
     reads_inside_window();
+    held_read_release();
+  endtask
+
+  // ==========================================================================
+  // Held read released by a lone pool write
+  // ==========================================================================
+  // A lone line waits ready to issue for write-data credits, a read of its partner line is held
+  // behind it, and a write of the partner line waits behind that read. Cycles are counted from
+  // the lone line's write command at the sch pins (cycle 0). The read is released and taken by
+  // the issue stage in cycle 0, and the partner write, which yields to a read held in the cycle
+  // before, is taken in cycle 1. Its window ends in cycle 41, it is marked timed out in cycle
+  // 42 and its merge read is picked in cycle 43, so the merge read command is at the pins in
+  // cycle 47. The read's own command is at the pins in cycle 4.
+  localparam int RELEASED_READ_DELAY  = 4;
+  localparam int RELEASED_MERGE_DELAY = 47;
+
+  task automatic held_read_release();
+    logic [39:7] pair;
+    longint      read_delay;
+    longint      delay;
+
+    set_window(MERGE_WINDOW);
+    for (int k = 0; k < 6; k++) push_pair(k, pair_of(45, k), make_pair(KIND_PLAIN));
+    wait_idle(3000, "held read release setup");
+
+    // Lone line merged and left waiting for credits
+    spend_write_credits(46, 0);
+    for (int k = 0; k < 6; k++) void'(push_write(k, line_of(45, k, 1'b0), rnd_line()));
+    clocks(MERGE_WINDOW + 80);
+
+    // Held read, then a write of the pair behind it
+    for (int k = 0; k < 6; k++) void'(push_read(k, line_of(45, k, 1'b1)));
+    clocks(20);
+    for (int k = 0; k < 6; k++) void'(push_write(k, line_of(45, k, 1'b1), rnd_line()));
+    clocks(20);
+    for (int k = 0; k < 6; k++) links[k].hold_wr_credit = 1'b0;
+    wait_idle(3000, "held read release");
+
+    for (int k = 0; k < 6; k++) begin
+      pair       = pair_of(45, k);
+      read_delay = links[k].read_edge({pair, 1'b1}) - links[k].write_edge({pair, 1'b0});
+      delay      = links[k].read_edge({pair, 1'b0}) - links[k].write_edge({pair, 1'b0});
+      if (read_delay != RELEASED_READ_DELAY)
+        fail($sformatf("partition %0d: held read of %h issued %0d cycles after the lone write of its pair, expected %0d",
+                       k, {pair, 1'b1, 6'b0}, read_delay, RELEASED_READ_DELAY));
+      if (delay != RELEASED_MERGE_DELAY)
+        fail($sformatf("partition %0d: merge read of the write behind a held read %0d cycles after the lone write of its pair, expected %0d",
+                       k, delay, RELEASED_MERGE_DELAY));
+      push_pair_reads(k, pair);
+    end
+    wait_idle(3000, "held read release read-back");
   endtask
 
   // ==========================================================================
