@@ -182,6 +182,10 @@ Run    Level        Stage        WNS ps    TNS ns     Hold ps   Overflow  DRC   
 85     lcu_top      groute       -393.1    -5.49      +1.5      0         -        256,878 die  83_repeaters_flavour_top_corner.rst
 85     lcu_top      groute rep   -13.1     -0.074     +5.0      0         -        256,878 die  83_repeaters_flavour_top_corner.rst
 85     lcu_top      route p0     -         -          -         -         37,997   256,878 die  83_repeaters_flavour_top_corner.rst
+86     lcu_channel  route        -8.5      -0.025     +3.8      -         0        28,420 die   86_partition_slew_mend_signoff.rst
+86     lcu_channel  eco          -8.5      -0.025     -20.4     -         -        28,420 die   86_partition_slew_mend_signoff.rst
+86     lcu_channel  final        +11.6     0          +1.9      -         0        28,420 die   86_partition_slew_mend_signoff.rst
+86     lcu_channel  sign-off     +9.7      0          +1.9      0         0        28,420 die   86_partition_slew_mend_signoff.rst
 =====  ===========  ===========  ========  =========  ========  ========  =======  ===========  ============================
 
 Areas are cell area, except where the die is named. Run 16's partition row is the ECO
@@ -270,3 +274,6 @@ before its repairs. Run 84 is the final stage of commit 0f7971b on run 83's rout
 the top from its floorplan on run 81's final views, with M2 to M4 at half capacity around
 the northwest corner of ``u_chan3`` in the global router, in a separate build folder; its
 groute row is timed before the repair on the global routes, and its route row is the router's count after its first pass (p0); it was stopped in its second.
+Run 86 is the partition built from synthesis in an empty build folder with the ECO and final
+stages of commit afb8a75; its route row is timed on the first route's extraction in the ECO
+stage, and its eco row after the stage's edits, before its repairs.

@@ -15,19 +15,19 @@ lcu_channel,bench_read_latency_cycles,10
 lcu_channel,bench_staged_read_beats_per_cycle,0.332
 lcu_channel,bench_write_beats_per_cycle,1
 lcu_channel,bench_write_compressed_share,1
-lcu_channel,cell_area_um2,15126.9
+lcu_channel,cell_area_um2,15129.8
 lcu_channel,core_area_um2,28104.4
 lcu_channel,die_area_um2,28419.6
 lcu_channel,excepted_endpoints,28
 lcu_channel,exceptions,6
-lcu_channel,hold_slack_ns,0.000363
+lcu_channel,hold_slack_ns,0.001937
 lcu_channel,max_delays_ns,0.938
 lcu_channel,period_ns,0.938
-lcu_channel,power_mw,36.9865
-lcu_channel,setup_slack_ns,0.005387
+lcu_channel,power_mw,36.9758
+lcu_channel,setup_slack_ns,0.009728
 lcu_channel,synth_cells,81448
-lcu_channel,timed_endpoints,97658
-lcu_channel,wire_length_um,775161
+lcu_channel,timed_endpoints,97655
+lcu_channel,wire_length_um,775203
 lcu_top,bench_beats_per_cycle,0.649
 lcu_top,bench_cycles,10151
 lcu_top,bench_merge_write_beats_per_cycle,0.924

@@ -25,32 +25,26 @@ rose from 0.649 to 0.792 beats a cycle against the goal of 0.95: plain lines mov
 cycle each way, and what holds compressed pairs is the odd slot replays on the scheduler link
 when the scheduler returns an odd slot before its even one.
 
-The partition is not signed off on the current RTL. Commits 963b11a and 0f15ed3 mended two
-faults of its staging and issue logic: reads of a staged line every few cycles kept that
-line's write from ever entering the scheduler link, and a pair write could enter the link
-while a read of its pair was in flight. The bench checks both (run 73,
-`runs/73_staging_issue_mends.rst`). The mended partition was routed to no violation and
-signed off after its ECO stage and second route (run 77, `runs/77_partition_mended_signoff.rst`),
-which failed on setup at three clock gate enables and on the slew of 44 clock gate test
-enable pins. The ECO stage now estimates the nets that it edits from placement, keeping the
-extracted values of the rest, splits by location the nets near the slew limit and the enable
-nets that its gate copies join (commits 8b237ef and 761814d), gives a split whose driver and
-group buffers span more than 24 um a BUFx6f driver (commit 2523362) and puts repeaters 20 um
-apart towards group buffers far from their driver (commit 2bcf07c); the final stage moves the
-cells of paths under 5 ps of setup slack after the route to the fastest flavour, which keeps
-every wire (commit 0f7971b). Its layout, routed again to no violation (runs 83 and 84,
-`runs/83_repeaters_flavour_top_corner.rst`), meets setup (+5.4 ps) and hold (+0.36 ps at FF)
-in sign-off, the shift mode with `scan_en` free included, and passes LVS, DRC, routing, IR
-drop (0.78%), equivalence, crossings and gate simulation. Two checks stay open: the slew at
-one gate input on a net that the ECO left alone, 0.3463 ns against 0.32 at SS, behind an
-INVx1 with 25.3 fF of wire after the whole new route (run 81's two group buffer inputs at
-0.3246 ns are under the limit since the repeaters), and the mutant check at 25 of 30, whose
-five survivors no sequence that the interface allows can catch (run 76). Its last `SIGNOFF
-PASS lcu_channel`, with 28 checks (run 63, `runs/62_partition_again_port_clocks.rst`), was of
-the layout built at commit 1ecfd21, before the mends: setup +5.6 ps, hold +1.8 ps, IR drop
-0.76%. The picture `runs/lcu_channel_routed.png` is run 84's GDS. On that layout the
-project's scan shift simulation flushes all 20 chains and the target check passes, and the
-chip-rule script counts 720 trunk shapes off M5 and M6.
+The partition is signed off on the current RTL (`SIGNOFF PASS lcu_channel`, run 86 on the
+layout of commit afb8a75's flow, `runs/86_partition_slew_mend_signoff.rst`). Commits 963b11a,
+0f15ed3 and c229d75 mended two faults of its staging and issue logic: reads of a staged line
+every few cycles kept that line's write from ever entering the scheduler link, and a pair
+write could enter the link while a read of its pair was in flight. The bench checks both (run
+73, `runs/73_staging_issue_mends.rst`). The layout was built from synthesis in an empty build
+folder. Its ECO stage, on the extracted routes of the first detailed route, splits by location
+the nets near the slew limit whose driver has setup slack to spare, gives every other net near
+the limit a stronger driver or a buffer and repeaters, whatever its slack, and moves a weak
+gate with a far load on any net that its edits and repairs changed to a stronger master. The
+partition is then routed again as a whole, and the final stage moves the cells of paths under
+5 ps of setup slack to the fastest flavour where hold allows. Run 86 reached no router
+violation on both routes and signed off with 28 checks passed: setup +9.7 ps at SS in the functional
+mode and +0.64 ns in the shift mode with `scan_en` free, hold +1.9 ps at FF in both modes, no
+pin over the slew limit, and IR drop 0.78%. The bench now catches 27 of the
+30 mutants in the draw over all modules, with two directed write timings added to the
+latency and hazards runs. The picture `runs/lcu_channel_routed.png` is run 86's GDS. On that
+layout the project's scan shift simulation flushes all 20 chains in 983 cycles, the target
+check passes (SLVT 12.6%), and the chip-rule script counts 725 trunk shapes off M5 and M6.
+The hand-off views of the partition (`make handoff-lcu_channel`) come from this layout.
 
 The top is not signed off. Runs 44 to 55 (`runs/44_top_fabric_pins_port_regions.rst`) put
 the fabric pins within the spine's height, the port logic in regions at the spine's west end,
@@ -110,24 +104,24 @@ names the run of each. Bench, coverage and mutant figures come from
 |---|---|---|---|---|
 | Partition cells | 26,000 estimate (ceiling 52,000, synthesis may hold 1.5 times) | 81,748 after synthesis (run 49); 77,934 in the sign-off size check, buffers and ties aside, under its 78,000 (specification 8.2 gives the cells by unit) | 30 | met (ceiling) |
 | Top cells | 15,000 estimate (ceiling 30,000) | 36,485 after synthesis (commit 276bfb0) | 53 | estimate missed, ceiling to be judged by the size check |
-| Setup, partition, SS with OCV | 0 ps | +5.4 ps, both modes, the shift mode with `scan_en` free included (sign-off of the mended RTL, run 84, commit 0f7971b); run 83's route before the final stage's flavour moves: -3.87 ps (flow's extraction) | 84 | met |
-| Hold, partition | 0 ps | +0.36 ps at FF, both modes (sign-off, run 84; run 81: +2.3 ps) | 84 | met |
-| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation, routing, DRC and LVS pass in sign-off (run 84); slew 0.3463 ns at SS on one gate input of a net that the ECO left alone (run 81: 0.3246 ns on two group buffer inputs; run 77: 0.4256 ns on 44 clock gate test enable pins) | 84 | routing, LVS, DRC met; slew open |
+| Setup, partition, SS with OCV | 0 ps | +9.7 ps in the functional mode, +0.64 ns in the shift mode with `scan_en` free (sign-off, run 86) | 86 | met |
+| Hold, partition | 0 ps | +1.9 ps at FF, both modes (sign-off, run 86) | 86 | met |
+| Partition routing, LVS, DRC, slew | clean, 0.32 ns | no router violation; routing, DRC, LVS, slew, capacitance and fanout pass in sign-off (run 86) | 86 | met |
 | Setup, top, SS with OCV | 0 ps | +7.0 ps (TNS 0, hold +5.0 ps) after the repair on the global routes, on run 80's final partition views (run 82); -21.1 ps on the views of the mended partition's routes before its ECO (run 78); sign-off on older RTL: -681 ps at the response merge (run 16) | 82, 78, 16 | open, not routed |
 | Top routing, LVS, DRC | clean | global route with no overflow (runs 58 to 82); the detailed route left 1,059 violations after four passes when it was stopped, 967 of them at the northwest corner of `u_chan3` (run 82), and 523 after ten passes before the corner's free box (run 69); two router passes on older RTL left 213,324 violations (run 16) | 82, 69, 16 | open |
 | Read latency | at most 10 cycles | 10 cycles for a compressed pair and a replay, 9 for a plain line (specification 3.3) | bench | met, no margin |
 | Throughput, mixed workload | at least 0.95 beats a cycle | 0.792 at `LANES` = 4 (plain lines 1.000, compressible pairs 0.720, writes alone 1.000, reads alone 0.808); `LANES` = 2 in specification 8.7 | bench | open after three attempts (R2-4, runs 17 and 18) |
 | RTL line and branch coverage | 90% | 99.8% / 99.3% (partition), 99.0% / 98.5% (top), commit c229d75 | CI | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 and 18 of 20, top 26 of 30 and 16 of 20 (commit c229d75) | CI | top met, partition open |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 18 of 20 (run 86, bench of commit 521e0aa), top 26 of 30 and 16 of 20 (commit c229d75) | 86, CI | met |
 | Partition utilization at start | 50% | 51.7% (24,731 um2 of rows in the frozen outline) | 21 | met (within 2 points) |
 | Plain channels | at most 12 um | 10.008 um | 16 | met (`make targets-lcu_top`) |
-| SLVT cells | at most 35% | 12.6% (mended partition, run 84), 22.0% (routed top on the previous RTL) | 84, 16 | met |
+| SLVT cells | at most 35% | 12.6% (partition, run 86), 22.0% (routed top on the previous RTL) | 86, 16 | met |
 | Clock insertion and skew | 600 ps and 100 ps | with the balanced structure at the tree stage (placement parasitics): 627.8 ps and 134.9 ps at SS, 395.0 ps and 98.6 ps at FF (run 22); flat after routing on the previous layouts: 578 ps and 255 ps at SS (run 16) | 22, 16 | open |
 | Flat timing, both levels | 0 ps | on the previous layouts: setup -681 ps at SS, hold -15.8 ps at FF (`make flat-timing`) | 16 | open |
 | Scan chains | one clock each, at most 1,000 flops | partition 20 of 916 or 917 flops (run 21), the signed-off partition's 20 chains flushed in 980 shift cycles (run 30), all 141 chains of the routed top on the previous RTL flushed (run 16) | 21, 30, 16 | met |
 | Control outputs after reset | no unknown value | 28 outputs known from the second reset edge (`make four-state`) | CI | met |
-| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.78% (sign-off, run 84); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 84, 16 | partition met, top and sum open |
-| Chip-rule count | zero | 720 trunk shapes in the mended partition (run 84), 773 in the signed-off partition (runs 30 and 62), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 84, 62, 16 | open |
+| Static IR drop | 1% partition, 2% top, 3% in all | partition 0.78% (sign-off, run 86); top on the previous layout 53.8% on VDD (run 16), with the new grid estimated by the flow at 1.88% (placed, not routed, M8 and M9 resistance assumed) | 86, 16 | partition met, top and sum open |
+| Chip-rule count | zero | 725 trunk shapes in the partition (run 86), 773 in the signed-off partition (runs 30 and 62), 2,819 in the routed top (run 16); spacing, padding and blocked M7 tracks clean | 86, 62, 16 | open |
 | Die area | at most 28,420 um2 (partition) and 262,450 um2 (top bounding box) | 28,420 um2 and 262,450 um2 (256,878 um2 of L) | 21 | met |
 
 ## Closed and open
@@ -143,23 +137,22 @@ of both levels with their rule report and read-back (`make handoff`, `make hando
 19, on the layouts of runs 15 and 16); the partition on the RTL before the staging and issue
 mends routed, repaired by its ECO stage and routed again, and signed off (`SIGNOFF PASS`, run
 63 on commit 1ecfd21, as run 30 before it), with its hand-off views read back (run 30); the
-mended partition routed, repaired and routed again to no router violation, with setup, hold,
-LVS, DRC, IR drop and the shift mode's `scan_en` paths met in sign-off (run 84);
+mended partition built from synthesis, repaired by its ECO stage, routed again to no router
+violation and signed off (`SIGNOFF PASS`, run 86), with its hand-off views;
 the top's global route with no overflow and setup and hold met after its repair on the
 global routes, on the mended partition's final views (run 82); the project's own
 checks and CI.
 
-Open: the slew at one gate input of the mended partition (0.3463 ns against 0.32, run 84), on
-a net that the ECO left alone and whose driver only a change of wires can strengthen; the
+Open: the
 `scan_en` paths of the top's shift mode, which only a sign-off on the routed top judges; the
 mixed throughput goal (0.792 after three attempts: the channel split, the parallel
 heads and the tail's early decision; compressed pairs are held by odd slot replays); the
 top's detailed route (1,059 violations when stopped after four passes on the partition's
 final views, 967 of them at the northwest corner of `u_chan3`, run 82), ECO, GDS and sign-off; flat clock insertion and skew, which the top's own tree spreads over 135
 ps; the top's IR drop until signed off; the chip rule on trunk layers at both levels; the
-partition's mutant check at 25 of 30, whose five survivors in the draw over all modules no
-legal input sequence catches (run 76), and
-the top's eight survivors, which pass its bars and were not all traced; and the review findings that are not fixed
+top's views and layout on the signed-off partition, since the top has not been rebuilt on
+run 86's views; the three survivors of the partition's draw over all modules that no legal
+input sequence reaches (run 76) and the top's eight survivors, which pass its bars and were not all traced; and the review findings that are not fixed
 (`doc/design_review.rst`). Each miss stands in `signoff/pending`.
 
 ## Use
