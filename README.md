@@ -25,8 +25,9 @@ rose from 0.649 to 0.792 beats a cycle against the goal of 0.95: plain lines mov
 cycle each way, and what holds compressed pairs is the odd slot replays on the scheduler link
 when the scheduler returns an odd slot before its even one.
 
-The partition is signed off on the current RTL (`SIGNOFF PASS lcu_channel`, run 86 on the
-layout of commit afb8a75's flow, `runs/86_partition_slew_mend_signoff.rst`). Commits 963b11a,
+The partition is signed off on the current RTL (`SIGNOFF PASS lcu_channel`, run 86: the
+layout of commit afb8a75's flow, signed off at commit 546ed95,
+`runs/86_partition_slew_mend_signoff.rst`). Commits 963b11a,
 0f15ed3 and c229d75 mended two faults of its staging and issue logic: reads of a staged line
 every few cycles kept that line's write from ever entering the scheduler link, and a pair
 write could enter the link while a read of its pair was in flight. The bench checks both (run
